@@ -10,6 +10,10 @@ with a failing case. The plan was then fixed as the table states, and
 Fennec-L2S specification describes the fixed design. Later work that changes
 the architecture is reviewed the same way.
 
+DR-11 to DR-14 come from a second reading of the plan and the requirements
+after the first full layout. Each was run as a directed testbench case on the
+design as it then stood, before any fix.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -108,3 +112,43 @@ whose results are listed in Protocol models.
      - The handshake outputs are gated by their domain's synchronized reset
        after their flop, so they fall with the reset pin.
      - bench run test=core_reset
+   * - DR-11
+     - The crossbar's port leaves core reset a cycle before the slice and
+       sends its response credits at once. The slice, still in reset, ignores
+       them, they are never sent again, and with as many cycles of skew as
+       credits no response ever leaves.
+     - serious
+     - The crossbar sends its first response credit only after it has seen
+       the first request credit, which follows the 64-cycle tag sweep, and
+       its port leaves reset within 64 cycles of the slice. The integration
+       notes asked for this already; the interface now states it too.
+     - bench run test=reset_skew
+   * - DR-12
+     - A crossbar that forwards the chip's address unchanged, with 24 slices
+       interleaved by line, gives a slice lines whose bits [7:5] never
+       change: one bank, half its sets, 8 KB of 64 KB, at most 0.5 hits a
+       cycle.
+     - serious
+     - ``req_addr`` and ``mem_req_addr`` are slice-local: the crossbar
+       divides the slice selection out. The mapping is in the interface and
+       in the reference model.
+     - bench run test=interleave, reference-model tests
+   * - DR-13
+     - In-order issue is set while an entry waits for a way whose lock is
+       held by a younger entry's miss. The younger entry's replay waits
+       behind the older one, only that replay clears the lock, and the bank
+       hangs. The plan allowed the bit to change only while idle.
+     - serious
+     - In-order issue holds back only entries that have not been issued yet;
+       a replay is never held back. The bit may change at any time.
+     - bench run test=in_order
+   * - DR-14
+     - Counter clear is written 1 and then 0 in the next ring cycle. The copy
+       loop samples the register before the first write and after the
+       second, so the core never sees the 1 and the counters are not
+       cleared, although both writes succeeded.
+     - serious
+     - Counter clear is a command: the node holds it pending until a copy
+       carries it, a write of 0 does not cancel it, and the core clears the
+       counters once for that copy. The bit reads as 0.
+     - bench run test=clear

@@ -86,9 +86,16 @@ Crossbar port
 =============
 
 * A core reset clears both credit counts. The crossbar's port logic restarts
-  with no request credits and gives the slice no response credits until the
-  slice takes inputs again. A crossbar that waits for the first
-  ``req_credit`` cycle meets this.
+  with no request credits and sends its first ``resp_credit`` only after it
+  has seen the first ``req_credit`` cycle. Its own synchronizer may release
+  it a cycle or more before or after the slice's, and a response credit sent
+  while the slice is still in reset is lost until the next core reset. The
+  port must leave reset within 64 ``clk_core`` cycles after the release, so
+  that it sees the first ``req_credit``.
+* ``req_addr`` is the slice-local address: the crossbar divides the slice
+  selection out of the chip's address (Fennec-L2S interface, section
+  Addresses). Forwarding the chip's address unchanged leaves 8 KB of the
+  slice in use, in one bank.
 * The crossbar must drop its record of the requests outstanding at a core
   reset, because they are dropped in the slice without a response.
 * The crossbar holds at most 8 request credits and sends only against one.
@@ -106,6 +113,8 @@ Memory port
 
 * The memory controller's port is reset by ``rst_core_n``, so no read is
   outstanding after a core reset.
+* ``mem_req_addr`` is the slice-local line address, which is the line address
+  within the slice's memory channel.
 * Requests to one line address must be kept in the order in which they are
   taken, so a read after a write-back of its line returns the written data.
 * Each read must be answered by exactly one fill with its ``mem_req_id``, and
@@ -125,8 +134,9 @@ Register ring
 The ring ports are budgeted at 5 ns outside the block on ``clk_ring``. Each
 slice passes a packet on one ring cycle after it arrives, with the node count
 less one. The in-order issue bit (bit 2 of the control register) is a debug
-setting and must be changed only while the slice is idle, with every request
-answered.
+setting and may be written at any time. The counter clear bit (bit 1) is a
+command that clears the counters once and reads as 0, so software writes it
+once and does not write it back to 0.
 
 
 Hand-off views

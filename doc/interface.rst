@@ -70,7 +70,7 @@ input and output delays outside the block. Byte *i* of a line is bits
      - 40
      - ``clk_core``
      - 812 ps
-     - byte address, bits [4:0] ignored
+     - slice-local byte address (section Addresses), bits [4:0] ignored
    * - ``req_tag``
      - in
      - 8
@@ -142,7 +142,8 @@ input and output delays outside the block. Byte *i* of a line is bits
      - 35
      - ``clk_core``
      - 500 ps
-     - line address (byte address bits [39:5])
+     - slice-local line address (byte address bits [39:5], section
+       Addresses)
    * - ``mem_req_id``
      - out
      - 6
@@ -313,6 +314,29 @@ more than 8 credits.
 Every request gets exactly one response.
 
 
+Addresses
+=========
+
+``req_addr`` is a slice-local byte address, not the chip's address. The
+crossbar divides the slice selection out of the chip's address before it
+sends a request, so that the lines of one slice are numbered densely from 0.
+With the 24 slices interleaved every line, chip line *L* goes to slice
+*L* mod 24 as slice-local line *L* div 24. With *G* lines to a slice in turn,
+the slice-local line is *G* times (*L* div 24\ *G*) plus *L* mod *G*. Consecutive
+slice-local lines then fall in consecutive banks, and every set of every bank
+is used.
+
+``mem_req_addr`` carries the same slice-local line address, which is the line
+address within the slice's memory channel. The memory controller of that
+channel maps it to its devices.
+
+An address that still holds the slice selection is outside this
+specification. Because 24 is a multiple of 8, a slice would then see constant
+bits: with an interleave of one line, bits [7:5] of every address that a
+slice receives are the same, so every request goes to one bank and to half of
+its sets, and only 8 KB of the 64 KB is used.
+
+
 Responses
 =========
 
@@ -321,6 +345,17 @@ it holds a response credit and spends one on each response. Each cycle with
 ``resp_credit`` high gives the slice one credit. The slice's count is zero
 after a core reset and is 8 bits wide, so the crossbar must not give it more
 than 255 credits beyond the responses it has received.
+
+After a core reset the crossbar sends its first ``resp_credit`` only after
+it has seen the first ``req_credit`` cycle. The slice and the crossbar's port
+each release ``rst_core_n`` through a synchronizer of their own, so either
+may leave reset a cycle or more before the other. A response credit that
+arrives while the slice is still in reset is ignored and never sent again,
+and the slice would be short of it until the next core reset. The first
+``req_credit`` comes after the 64-cycle tag sweep, when the slice takes
+``resp_credit`` for certain. For the same reason the crossbar's port must
+leave reset within 64 ``clk_core`` cycles after the release of
+``rst_core_n``, so that it sees the first ``req_credit``.
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +450,9 @@ unchanged apart from the node count.
      - access
    * - 0
      - control
-     - [0] counter enable, [1] counter clear (the counters stay 0 while it is
-       1), [2] in-order issue, [15:8] allocation way mask (0 allows every
-       way)
+     - [0] counter enable, [1] counter clear (writing 1 sets the three
+       counters to 0 once, reads as 0), [2] in-order issue, [15:8]
+       allocation way mask (0 allows every way)
      - 0x0000_0001
      - read and write
    * - 1
@@ -453,14 +488,31 @@ replay after a fill is not counted. The miss count counts allocations, that is
 misses that send a read. The conflict count counts the cycles in which at
 least one entry is held only because its bank is busy, an entry that is valid,
 has no dependency, is not in flight and waits for nothing. The counters count
-while the counter enable bit is 1 and the counter clear bit is 0.
+while the counter enable bit is 1.
+
+A control write with bit 1 set is a clear command. The node holds the command
+until a copy of the control register carries it to the core, and the core
+sets the three counters to 0 once for that copy, within 16 ring cycles after
+the packet leaves the node. Writing 0 to bit 1 has no effect and never
+cancels a command that has not yet been carried, so a clear followed at once
+by another control write is not lost. Clear commands that reach the node
+before the first of them is carried give one clear. A ring read of a counter
+that leaves the node 32 or more ring cycles after the clear packet returns a
+count from after the clear. Bit 1 reads as 0.
 
 The core works on a copy of the control register, and the ring reads status
 and counters from shadows in the node. A control write reaches the core
 within 16 ring cycles after the packet leaves the node. Status and counters
 returned by a ring read are at most 16 ring cycles old, and the four shadows
-are updated together from one snapshot of the core. The in-order issue bit
-must be changed only while the slice is idle.
+are updated together from one snapshot of the core.
+
+While the in-order issue bit is 1, an entry that has not been issued yet is
+issued only when no older valid entry is left in any bank queue, so first
+accesses go one at a time in age order. An entry that has been issued before,
+one woken by its fill or one that found every allowed way locked and was
+woken again, is never held back by the bit, because an older entry may be
+waiting for a lock that only its replay clears. The bit may be changed at any
+time, in traffic too.
 
 
 Resets
@@ -540,6 +592,11 @@ Where requests meet
        way are woken then
    * - a ring read and a counter update
      - returns a value at most 16 ring cycles old, never a changing one
+   * - a clear command and a later control write
+     - the clear is carried to the core and applied once, whatever the later
+       write holds in bit 1
+   * - the in-order issue bit and an entry issued before
+     - the entry replays when it is woken, even with older entries valid
    * - a reset and a transfer
      - no port accepts while its logic is in reset, and the handshake outputs
        fall with the reset pin. Requests in flight are dropped without a

@@ -110,6 +110,15 @@ The line address is ``addr[39:5]`` (35 bits). Requests to one line always go
 to the same bank. The capacity is 4 banks x 8 ways x 64 sets x 32 bytes, which
 is 64 KB.
 
+The address is local to the slice. The crossbar divides the slice selection
+out of the chip's address, so that a slice sees its lines numbered densely
+from 0 and consecutive lines interleave over its banks and sets. The memory
+port sends the same local line address, which is the line address within the
+slice's memory channel. A chip address forwarded unchanged would use 8 KB:
+24 slices are a multiple of 8, so with one-line interleaving bits [7:5] would
+be constant in a slice, leaving one bank and half of its sets. The mapping is
+given in the Addresses section of Fennec-L2S interface.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 22 8 50
@@ -313,11 +322,18 @@ ordered like any request, has no cache effect and is answered with the error
 status.
 
 The allocation way mask in the control register limits only the choice of a
-victim. Hits are served from any way, and a mask of 0 allows every way. The
-in-order issue bit lets only the oldest valid entry be granted. It is a debug
-setting and must be changed only while the slice is idle, because an old
-entry waiting for a way could otherwise block the younger entries that hold
-the locks.
+victim. Hits are served from any way, and a mask of 0 allows every way.
+
+The in-order issue bit is a debug setting. While it is 1, an entry that has
+not been issued yet is granted only when no older entry is valid in any bank
+queue, so first accesses go one at a time in age order. An entry that has
+been issued before is never held back by the bit: it may wait for a lock that
+only a younger entry's replay clears, and that replay must not wait for it in
+turn. Each entry keeps an issued bit, set at its first grant and cleared at
+allocation, and the age matrix holds back an entry that is not issued while
+any older entry is valid. This term depends only on registers, so it stays
+off the one-cycle select loop's request path. The bit may be written at any
+time, in traffic too.
 
 
 Return buffer
@@ -391,6 +407,14 @@ loops is also reset by the other domain's reset, synchronized into its own
 domain. After a reset of either domain alone the loops restart together and a
 full copy follows. A change of the core copy of the control register wakes the
 entries that wait for a way.
+
+The counter clear bit is a command. A control write with bit 1 set raises a
+pending bit in the node, which a control write of 0 leaves alone. The next
+copy that the loop launches carries the pending bit and drops it at that
+edge, and the core clears the three counters once, in the cycle after it
+takes a copy that carries a clear. A clear written just before a second
+control write is therefore never lost, and the counters are not held at 0
+by a bit that software must write back. The bit reads as 0.
 
 One pass of either loop takes about four ring cycles. The bounds seen at the
 ring port are given in the Register ring section of Fennec-L2S interface.
@@ -863,6 +887,22 @@ The DR numbers are the findings of Fennec-L2S design review.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - mixed opcodes on a small set of lines and sets, short credits,
        variable memory latency
+   * - ``+test=reset_skew``
+     - core resets with the crossbar model's port released a few cycles
+       before and after the slice, the model sending its first response
+       credits at once after its first request credit, every request
+       answered (DR-11)
+   * - ``+test=interleave``
+     - one slice's share of a linear stream of chip addresses, mapped to
+       slice-local addresses as the crossbar does: every line of 64 KB kept,
+       the requests spread over all banks (DR-12)
+   * - ``+test=in_order``
+     - the in-order issue bit set while an entry waits for a way locked by a
+       younger entry's miss, and cleared again in traffic (DR-13)
+   * - ``+test=clear``
+     - a counter clear followed in the next ring cycle by a control write of
+       0, clears written during traffic, read back after 32 ring cycles
+       (DR-14)
 
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

@@ -12,8 +12,13 @@ Functional model
 The class ``Slice`` holds the four banks of 64 sets and 8 ways and a backing memory, which is a
 dictionary from line address (``addr[39:5]``) to the 256-bit line. Lines that are not in the
 dictionary read as zero. Requests are applied one at a time in request order. The allocation way
-mask can be changed between requests through ``Slice.way_mask``, and ``Slice.install`` preloads a
-line without memory traffic.
+mask can be changed between requests through ``Slice.way_mask``, ``Slice.install`` preloads a
+line without memory traffic, and ``Slice.clear_counters`` sets both counters to 0 once, as a clear
+command does.
+
+Addresses are slice-local. ``slice_of`` gives the slice of a chip address and
+``slice_local_address`` its address within that slice, for 24 slices and an interleave of a given
+number of lines, as the crossbar maps them.
 
 ========== ================================================= ===================== ===============
 opcode     cache effect                                      memory traffic        response
@@ -47,7 +52,8 @@ one source and ``Slice.image`` do not depend on the order in which the slice iss
 different lines. They must match the RTL exactly. The order of responses between sources, the
 choice of victims, and so the traffic, the backing memory and the counters, depend on that order.
 They match the RTL only when the accesses happen in request order, which is the case when in-order
-issue (control bit 2) is set or when each request is sent after the previous response. Locked ways
+issue (control bit 2) was set while the slice was idle or when each request is sent after the
+previous response. Locked ways
 never appear in this model, because each miss completes before the next request is applied.
 
 The victim is the lowest-numbered invalid way among the allowed ways. If every allowed way is
@@ -125,6 +131,9 @@ Tests
 ``python3 -m pytest model`` runs the model's own tests in under a second. Note that pytest is not
 part of the standard library. The directed cases cover a read after writes to the same line, the
 order of responses within each source, the write-back of a dirty line by a flush, the reserved
-opcode, and victim choice with the way mask. The throughput tests check the 9-cycle idle latency,
+opcode, and victim choice with the way mask. The address tests read one slice's 2,048 lines of
+a linear chip-address stream twice. Mapped to slice-local addresses they use every set of every
+bank, and the second pass hits on every line. Forwarded unchanged they use 32 of the 256 sets
+(8 KB), for interleaves of one and of eight lines. The throughput tests check the 9-cycle idle latency,
 the hit rate at depth 8, exact rates for one bank (0.5 at depth 12 and 0.2 at depth 1), for one
 line (0.25) and for four return slots, and the release order within each source.

@@ -44,6 +44,22 @@ def tag_of(address):
     return address >> 13
 
 
+# slice-local addresses
+# The crossbar divides the slice selection out of the chip's address, so a
+# slice sees its lines numbered densely from 0.
+SLICES = 24
+
+
+def slice_of(chip_address, interleave_lines=1, slices=SLICES):
+    return ((chip_address >> 5) // interleave_lines) % slices
+
+
+def slice_local_address(chip_address, interleave_lines=1, slices=SLICES):
+    line = chip_address >> 5
+    local_line = (line // (slices * interleave_lines)) * interleave_lines + line % interleave_lines
+    return (local_line << 5) | (chip_address & 0x1F)
+
+
 def merge_bytes(old, new, mask):
     result = old
     for byte in range(LINE_BYTES):
@@ -125,6 +141,10 @@ class Slice:
         self.ways = [[[Way() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(NUM_BANKS)]
         self.plru = [[0] * SETS for _ in range(NUM_BANKS)]
         self.traffic = []
+        self.hits = 0
+        self.misses = 0
+
+    def clear_counters(self):
         self.hits = 0
         self.misses = 0
 

@@ -1,7 +1,8 @@
 import pytest
 
 from l2s_model import (OP_FLUSH, OP_READ, OP_RESERVED, OP_WRITE, STATUS_ERROR, STATUS_OK,
-                       Request, Response, Slice, line_of, main, measure_throughput, responses_by_source)
+                       Request, Response, Slice, bank_of, line_of, main, measure_throughput,
+                       responses_by_source, set_of, slice_local_address, slice_of)
 
 LINE_A = 0x12_3456_7880
 LINE_B = 0x00_0000_2020
@@ -123,3 +124,44 @@ def test_help_lists_commands(capsys):
     assert stop.value.code == 0
     output = capsys.readouterr().out
     assert "throughput" in output and "run" in output
+
+
+def slice_share(slice_number, lines, interleave_lines, local):
+    addresses = []
+    chip_line = 0
+    while len(addresses) < lines:
+        chip_address = chip_line << 5
+        if slice_of(chip_address, interleave_lines) == slice_number:
+            addresses.append(slice_local_address(chip_address, interleave_lines) if local else chip_address)
+        chip_line += 1
+    return addresses
+
+
+def read_twice(addresses):
+    model = Slice()
+    model.run([Request(OP_READ, address, 1) for address in addresses])
+    first = (model.hits, model.misses)
+    model.clear_counters()
+    model.run([Request(OP_READ, address, 1) for address in addresses])
+    return first, (model.hits, model.misses)
+
+
+@pytest.mark.parametrize("interleave_lines", [1, 8])
+def test_slice_local_addresses_fill_the_slice(interleave_lines):
+    addresses = slice_share(5, 2048, interleave_lines, local=True)
+    assert sorted(line_of(address) for address in addresses) == list(range(2048))
+    places = {(bank_of(address), set_of(address)) for address in addresses}
+    assert len(places) == 4 * 64
+    assert read_twice(addresses) == ((0, 2048), (2048, 0))
+
+
+# one bank and half its sets, or 8 sets of every bank: 8 KB either way
+@pytest.mark.parametrize("interleave_lines, banks_used", [(1, 1), (8, 4)])
+def test_chip_addresses_use_an_eighth(interleave_lines, banks_used):
+    addresses = slice_share(5, 2048, interleave_lines, local=False)
+    places = {(bank_of(address), set_of(address)) for address in addresses}
+    assert len(places) == 32
+    assert len({bank for bank, _ in places}) == banks_used
+    _, (hits, _) = read_twice(addresses)
+    assert hits <= 32 * 8
+

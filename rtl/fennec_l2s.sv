@@ -142,6 +142,7 @@ module fennec_l2s
   // per-bank signals
   logic [ENTRIES-1:0]        entry_ready;
   logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_issued;
   logic [ENTRIES-1:0]        alloc_onehot;
   logic [ENTRIES-1:0]        grant;
   logic [NUM_BANKS-1:0]      bank_busy;
@@ -220,6 +221,7 @@ module fennec_l2s
     .has_free        (queue_free[0]),
     .entry_ready     (entry_ready[0+:QUEUE_DEPTH]),
     .entry_valid     (entry_valid[0+:QUEUE_DEPTH]),
+    .entry_issued    (entry_issued[0+:QUEUE_DEPTH]),
     .alloc_onehot    (alloc_onehot[0+:QUEUE_DEPTH]),
     .grant           (grant[0+:QUEUE_DEPTH]),
     .bank_busy       (bank_busy[0]),
@@ -267,6 +269,7 @@ module fennec_l2s
     .has_free        (queue_free[1]),
     .entry_ready     (entry_ready[QUEUE_DEPTH+:QUEUE_DEPTH]),
     .entry_valid     (entry_valid[QUEUE_DEPTH+:QUEUE_DEPTH]),
+    .entry_issued    (entry_issued[QUEUE_DEPTH+:QUEUE_DEPTH]),
     .alloc_onehot    (alloc_onehot[QUEUE_DEPTH+:QUEUE_DEPTH]),
     .grant           (grant[QUEUE_DEPTH+:QUEUE_DEPTH]),
     .bank_busy       (bank_busy[1]),
@@ -314,6 +317,7 @@ module fennec_l2s
     .has_free        (queue_free[2]),
     .entry_ready     (entry_ready[2*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .entry_valid     (entry_valid[2*QUEUE_DEPTH+:QUEUE_DEPTH]),
+    .entry_issued    (entry_issued[2*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .alloc_onehot    (alloc_onehot[2*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .grant           (grant[2*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .bank_busy       (bank_busy[2]),
@@ -361,6 +365,7 @@ module fennec_l2s
     .has_free        (queue_free[3]),
     .entry_ready     (entry_ready[3*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .entry_valid     (entry_valid[3*QUEUE_DEPTH+:QUEUE_DEPTH]),
+    .entry_issued    (entry_issued[3*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .alloc_onehot    (alloc_onehot[3*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .grant           (grant[3*QUEUE_DEPTH+:QUEUE_DEPTH]),
     .bank_busy       (bank_busy[3]),
@@ -672,6 +677,7 @@ module fennec_l2s
     .rst_n        (core_rst_n),
     .entry_ready  (entry_ready),
     .entry_valid  (entry_valid),
+    .entry_issued (entry_issued),
     .alloc_onehot (alloc_onehot),
     .bank_busy    (bank_busy),
     .mem_room     (mem_room),
@@ -762,7 +768,6 @@ module fennec_l2s
   logic        snap_ack;
   // verilator lint_off UNUSEDSIGNAL
   logic        counter_enable;
-  logic        counter_clear;
   // verilator lint_on UNUSEDSIGNAL
 
   l2s_counters u_counters (
@@ -782,7 +787,6 @@ module fennec_l2s
     .snap_ack        (snap_ack),
     .ring_reset_sync (ring_rst_n),
     .counter_enable  (counter_enable),
-    .counter_clear   (counter_clear),
     .in_order        (in_order),
     .way_mask        (way_mask),
     .config_wake     (config_wake),

@@ -10,6 +10,7 @@ module l2s_age_select
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [ENTRIES-1:0] entry_ready,
   input  logic [ENTRIES-1:0] entry_valid,
+  input  logic [ENTRIES-1:0] entry_issued,
   input  logic [ENTRIES-1:0] alloc_onehot,
   input  logic [3:0]         bank_busy,
   input  logic               mem_room,
@@ -56,10 +57,23 @@ module l2s_age_select
     end
   end
 
+  // in-order hold
+  // An entry that was issued before is never held: it may wait for a lock
+  // that only a younger entry's replay clears.
+  logic [ENTRIES-1:0] older_valid;
+  logic [ENTRIES-1:0] hold;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      older_valid[i] = |(older[i] & entry_valid);
+    end
+  end
+
+  assign hold = older_valid & ~entry_issued & {ENTRIES{in_order}};
+
   // requests
   logic [ENTRIES-1:0] bank_free;
   logic [ENTRIES-1:0] request;
-  logic [ENTRIES-1:0] contender;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -67,16 +81,12 @@ module l2s_age_select
     end
   end
 
-  assign request = entry_ready & bank_free & {ENTRIES{mem_room}};
-
-  // In order, every older valid entry holds a request back, so only the
-  // oldest valid entry can win, and only when it is ready itself.
-  assign contender = request | (entry_valid & {ENTRIES{in_order}});
+  assign request = entry_ready & ~hold & bank_free & {ENTRIES{mem_room}};
 
   // grant
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      grant[i] = request[i] & ~|(older[i] & contender);
+      grant[i] = request[i] & ~|(older[i] & request);
     end
   end
 

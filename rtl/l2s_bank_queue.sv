@@ -22,6 +22,7 @@ module l2s_bank_queue
 
   output logic [QUEUE_DEPTH-1:0]    entry_ready,
   output logic [QUEUE_DEPTH-1:0]    entry_valid,
+  output logic [QUEUE_DEPTH-1:0]    entry_issued,
   output logic [QUEUE_DEPTH-1:0]    alloc_onehot,
   input  logic [QUEUE_DEPTH-1:0]    grant,
   output logic                      bank_busy,
@@ -73,6 +74,7 @@ module l2s_bank_queue
   logic [QUEUE_DEPTH-1:0] wait_fill;
   logic [QUEUE_DEPTH-1:0] wait_way;
   logic [QUEUE_DEPTH-1:0] replay;
+  logic [QUEUE_DEPTH-1:0] issued;
   logic [2:0]             way [QUEUE_DEPTH];
   payload_t               payload [QUEUE_DEPTH];
 
@@ -88,6 +90,7 @@ module l2s_bank_queue
 
   assign entry_ready = valid & ~blocked & ~in_flight & ~wait_fill & ~wait_way;
   assign entry_valid = valid;
+  assign entry_issued = issued;
   assign has_free = ~&valid;
 
   always_comb begin
@@ -148,15 +151,20 @@ module l2s_bank_queue
     end
   end
 
-  // dependency, replay and way are written at allocation, so they need no reset
+  // dependency, replay, issued and way are written at allocation, so they
+  // need no reset
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (alloc_onehot[e]) begin
         dependency[e] <= new_dependency;
         replay[e] <= 1'b0;
+        issued[e] <= 1'b0;
         way[e] <= 3'd0;
       end else begin
         dependency[e] <= dependency[e] & ~completing;
+        if (grant[e]) begin
+          issued[e] <= 1'b1;
+        end
         if (outcome[e] && s3_wait_fill) begin
           replay[e] <= 1'b1;
           way[e] <= s3_way;

@@ -24,7 +24,6 @@ module l2s_counters
   input  logic        ring_reset_sync,
 
   output logic        counter_enable,
-  output logic        counter_clear,
   output logic        in_order,
   output logic [7:0]  way_mask,
   output logic        config_wake,
@@ -89,11 +88,26 @@ module l2s_counters
     copy <= copy_next;
   end
 
+  // The clear bit of a copy is a command, so it takes effect once, in the
+  // cycle after the copy is taken, and changes of it wake nobody.
+  logic copy_taken;
+  logic counter_clear;
+
+  always_ff @(posedge clk) begin
+    if (!loop_rst_n) begin
+      copy_taken <= 1'b0;
+    end else begin
+      copy_taken <= cfg_capture;
+    end
+  end
+
+  assign counter_clear = copy_taken & copy[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_wake <= 1'b0;
     end else begin
-      config_wake <= (copy_next != copy);
+      config_wake <= ({copy_next[10:2], copy_next[0]} != {copy[10:2], copy[0]});
     end
   end
 
@@ -109,7 +123,6 @@ module l2s_counters
   end
 
   assign counter_enable = copy[0];
-  assign counter_clear = copy[1];
   assign in_order = copy[2];
   assign way_mask = copy[10:3];
 
@@ -138,7 +151,7 @@ module l2s_counters
     end
   end
 
-  // a held clear keeps every counter at zero
+  // clear command
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
       hit_count <= '0;

@@ -65,17 +65,30 @@ module l2s_ring_node
 
   assign ours = ring_in_valid & (ring_in_node == 5'd0);
 
+  // control register
+  // Bit 1 is the pending counter clear. A write of 0 leaves it alone, and
+  // the copy that carries it to the core drops it.
+  logic control_write;
+  logic cfg_launch;
+
+  assign control_write = ours & ring_in_write & (ring_in_addr == REG_CONTROL);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control <= CONTROL_RESET;
-    end else if (ours && ring_in_write && (ring_in_addr == REG_CONTROL)) begin
-      control <= {ring_in_data[15:8], ring_in_data[2:0]};
+    end else begin
+      if (control_write) begin
+        control[10:3] <= ring_in_data[15:8];
+        control[2] <= ring_in_data[2];
+        control[0] <= ring_in_data[0];
+      end
+      control[1] <= (control[1] & ~cfg_launch) | (control_write & ring_in_data[1]);
     end
   end
 
   always_comb begin
     case (ring_in_addr)
-      REG_CONTROL: read_value = {16'd0, control[10:3], 5'd0, control[2:0]};
+      REG_CONTROL: read_value = {16'd0, control[10:3], 5'd0, control[2], 1'b0, control[0]};
       REG_STATUS: read_value = {30'd0, shadow[97:96]};
       REG_HIT: read_value = shadow[31:0];
       REG_MISS: read_value = shadow[63:32];
@@ -109,11 +122,13 @@ module l2s_ring_node
   // configuration to the core
   logic [10:0] cfg_hold;
 
+  assign cfg_launch = loop_rst_n & (cfg_req == cfg_ack_sync);
+
   always_ff @(posedge clk) begin
     if (!loop_rst_n) begin
       cfg_req <= 1'b0;
       cfg_hold <= CONTROL_RESET;
-    end else if (cfg_req == cfg_ack_sync) begin
+    end else if (cfg_launch) begin
       cfg_req <= ~cfg_req;
       cfg_hold <= control;
     end

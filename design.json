@@ -68,7 +68,11 @@
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_skew",
+      "+test=interleave",
+      "+test=in_order",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,6 +75,7 @@ module fennec_l2s_tb;
   bit status_steady;
   bit sticky_expected;
   bit counters_monotonic;
+  bit credit_freeze;
 
   // crossbar model
   request_t req_queue[$];
@@ -95,6 +96,14 @@ module fennec_l2s_tb;
   int last_credit_cycle;
   int first_send_cycle;
   bit core_in_reset;
+  int sent_history[$];
+  int answered_history[$];
+
+  // crossbar port reset, apart from rst_core_n when xbar_own_reset is set
+  bit xbar_own_reset;
+  bit xbar_rst_n;
+  bit xbar_eager;
+  int xbar_first_resp_credit;
 
   // reference and memory model
   // line tables are queues because exists() on an associative array is wrong under random initialization
@@ -110,6 +119,7 @@ module fennec_l2s_tb;
   bit [63:0] ids_seen;
   writeback_t writeback_log[$];
   int mem_reads;
+  int bank_reads [4];
   int mem_writes;
   int fills_taken;
   int strays_taken;
@@ -120,6 +130,8 @@ module fennec_l2s_tb;
   // ring model
   ring_command_t ring_queue[$];
   ring_beat_t ring_returns[$];
+  int ring_return_cycles[$];
+  int ring_access_cycle;
   ring_beat_t ring_expect;
   logic [1:0] ring_mode;
   bit ring_data_known;
@@ -374,9 +386,14 @@ module fennec_l2s_tb;
           resp_pool_free++;
         credit_due.delete(i);
       end
-    if (core_cycle >= core_release_cycle + 8 && resp_pool_free > 0 && int'(model_random() % 100) < credit_percent) begin
+    // the first response credit follows the first request credit, because one
+    // sent while the slice is still in reset is lost, which xbar_eager shows
+    if ((first_credit_cycle >= 0 || xbar_eager) && !credit_freeze && resp_pool_free > 0 &&
+        int'(model_random() % 100) < credit_percent) begin
       resp_credit <= 1'b1;
       resp_pool_free--;
+      if (xbar_first_resp_credit < 0)
+        xbar_first_resp_credit = core_cycle;
     end
     else
       resp_credit <= 1'b0;
@@ -449,6 +466,7 @@ module fennec_l2s_tb;
         fill.stray = 1'b0;
         fills.push_back(fill);
         mem_reads++;
+        bank_reads[mem_req_id[5:4]]++;
       end
     end
 
@@ -486,11 +504,18 @@ module fennec_l2s_tb;
       ref_lines = mem_lines;
       ref_values = mem_values;
       fills.delete();
-      credit_due.delete();
     end
     core_in_reset = 1'b1;
     fill_active = 1'b0;
     read_pending = '0;
+    mem_fill_valid <= 1'b0;
+    mem_req_ready <= 1'b1;
+  endtask
+
+  task automatic reset_crossbar();
+    if (rst_core_n && resp_valid === 1'b1)
+      fail("response sent while the crossbar port is in reset, without a response credit");
+    credit_due.delete();
     xbar_credits = 0;
     slice_resp_credits = 0;
     resp_pool_free = pool_size;
@@ -498,10 +523,9 @@ module fennec_l2s_tb;
     credit_pulses = 0;
     first_credit_cycle = -1;
     first_send_cycle = -1;
+    xbar_first_resp_credit = -1;
     req_valid <= 1'b0;
     resp_credit <= 1'b0;
-    mem_fill_valid <= 1'b0;
-    mem_req_ready <= 1'b1;
   endtask
 
   always @(posedge clk_core) begin
@@ -515,8 +539,13 @@ module fennec_l2s_tb;
         core_release_cycle = core_cycle;
       end
       memory_edge();
-      crossbar_edge();
     end
+    if (xbar_own_reset ? xbar_rst_n : rst_core_n)
+      crossbar_edge();
+    else
+      reset_crossbar();
+    sent_history.push_back(requests_sent);
+    answered_history.push_back(responses);
 
     // watchdog
     if (!finished && (outstanding.size() > 0 || req_queue.size() > 0) && core_cycle - progress_cycle > 20000)
@@ -558,6 +587,7 @@ module fennec_l2s_tb;
 
   task automatic ring_returned(ring_beat_t beat);
     ring_returns.push_back(beat);
+    ring_return_cycles.push_back(core_cycle);
     if (beat.node != 5'd31 || beat.write)
       return;
     if (beat.addr == REG_STATUS && status_steady) begin
@@ -620,7 +650,7 @@ module fennec_l2s_tb;
         ring_expect.data = '0;
     end
     if (ring_mode == RING_PASS && ring_in_valid && ring_in_node == 5'd0 && ring_in_write && ring_in_addr == REG_CONTROL)
-      ctrl_model = ring_in_data & CONTROL_WRITABLE;
+      ctrl_model = ring_in_data & CONTROL_READABLE;
 
     // next beat
     if (ring_queue.size() > 0) begin
@@ -727,6 +757,7 @@ module fennec_l2s_tb;
     ring_busy = 1'b1;
     ring_wait(2);
     ring_returns.delete();
+    ring_return_cycles.delete();
     command = {write, node, addr, data};
     ring_queue.push_back(command);
     found = 1'b0;
@@ -737,6 +768,7 @@ module fennec_l2s_tb;
       foreach (ring_returns[i])
         if (!found && ring_returns[i].write == write && ring_returns[i].node == node - 5'd1 && ring_returns[i].addr == addr) begin
           result = ring_returns[i].data;
+          ring_access_cycle = ring_return_cycles[i];
           found = 1'b1;
         end
     end
@@ -759,6 +791,12 @@ module fennec_l2s_tb;
     ring_read(addr, value);
     if (value !== expected)
       fail($sformatf("%s: register %0d reads %h, expected %h", where, addr, value, expected));
+  endtask
+
+  task automatic read_counters(output logic [31:0] hits, output logic [31:0] misses, output logic [31:0] conflicts);
+    ring_read(REG_HIT, hits);
+    ring_read(REG_MISS, misses);
+    ring_read(REG_CONFLICT, conflicts);
   endtask
 
   // shadows are refreshed by the copy loop, so let it run before reading them
@@ -1521,9 +1559,9 @@ module fennec_l2s_tb;
     expect_register("read-only", REG_HIT, hits);
     expect_register("unused after write", 8'h20, 32'h0);
     ring_write(REG_CONTROL, 32'hffff_ffff);
-    expect_register("writable bits", REG_CONTROL, CONTROL_WRITABLE);
+    expect_register("readable bits", REG_CONTROL, CONTROL_READABLE);
 
-    // that write also held the counters clear
+    // that write also cleared the counters
     settle_ring();
     hits = 0;
     misses = 0;
@@ -1590,19 +1628,16 @@ module fennec_l2s_tb;
       fail("conflict count is 0 after a same-bank stream");
     ring_write(REG_CONTROL, 32'h0000_0003);
     settle_ring();
-    for (int i = 0; i < 8; i++)
-      send_read(address(1, i, 1), 8'h01);
-    drain("hits while cleared");
-    settle_ring();
     expect_register("cleared", REG_HIT, 0);
     expect_register("cleared", REG_MISS, 0);
     expect_register("cleared", REG_CONFLICT, 0);
-    ring_write(REG_CONTROL, 32'h0000_0001);
-    settle_ring();
+    expect_register("clear command", REG_CONTROL, 32'h0000_0001);
     for (int i = 0; i < 8; i++)
       send_read(address(1, i, 1), 8'h01);
     drain("hits after clear");
     settle_ring();
+    expect_register("after clear", REG_HIT, 8);
+    expect_register("after clear", REG_MISS, 0);
     ring_read(REG_CONFLICT, conflicts);
     ring_write(REG_CONTROL, 32'h0000_0000);
     settle_ring();
@@ -1817,12 +1852,445 @@ module fennec_l2s_tb;
     flush_all_and_compare("random");
   endtask
 
+  // reset with skewed crossbar port
+
+  // skew counts from the slice's first active edge, the third after the pin
+  // rises, to the first edge at which the crossbar port is out of reset
+  task automatic skewed_core_reset(int skew);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b0;
+    xbar_rst_n = 1'b0;
+    core_wait(32);
+    for (int step = 0; step <= 4 || step <= 6 + skew; step++) begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      if (step == 4)
+        rst_core_n = 1'b1;
+      if (step == 6 + skew)
+        xbar_rst_n = 1'b1;
+    end
+  endtask
+
+  // the slice must still hold every response credit the crossbar gave, so
+  // with credits frozen exactly that many responses leave
+  task automatic credit_audit(string where, int cold);
+    int held;
+    int answered_before;
+    int start;
+    core_wait(20);
+    credit_freeze = 1'b1;
+    core_wait(4);
+    held = slice_resp_credits;
+    answered_before = responses;
+    for (int i = 0; i < held + 2; i++)
+      send_read(address(i % 4, 60, cold + i), 8'h20 + 8'(i));
+    start = core_cycle;
+    while (responses - answered_before < held && core_cycle - start < 400)
+      @(posedge clk_core);
+    core_wait(20);
+    if (responses - answered_before != held)
+      fail($sformatf("%s: %0d responses left on the %0d response credits the crossbar gave, so %0d credits were lost",
+                     where, responses - answered_before, held, held - (responses - answered_before)));
+    credit_freeze = 1'b0;
+    wait_outstanding(where, 0, 2000);
+  endtask
+
+  task automatic test_reset_skew();
+    int cold;
+    int answered_before;
+    bit answered;
+    cold = 1200;
+    warm(0, 0, 4, 1, 1);
+    drain("warm-up");
+    xbar_own_reset = 1'b1;
+    xbar_rst_n = 1'b1;
+    for (int skew = -4; skew <= 8; skew++) begin
+      core_traffic(40, cold);
+      cold += 40;
+      core_wait(60);
+      skewed_core_reset(skew);
+      req_queue.delete();
+      wait_core_ready($sformatf("skew %0d", skew));
+
+      // traffic after the reset
+      answered_before = responses;
+      core_traffic(60, cold);
+      cold += 60;
+      wait_outstanding($sformatf("skew %0d: traffic after the reset", skew), 0, 3000);
+      answered = outstanding.size() == 0 && req_queue.size() == 0;
+      $display("reset_skew: port released %0d cycles after the slice, first request credit %0d and response credit %0d cycles after the pin, %0d responses, %0d unanswered",
+               skew, first_credit_cycle - core_release_cycle + 1, xbar_first_resp_credit - core_release_cycle + 1,
+               responses - answered_before, outstanding.size() + req_queue.size());
+      if (answered)
+        credit_audit($sformatf("skew %0d: credit audit", skew), cold);
+      cold += 8;
+    end
+    flush_all_and_compare("reset skew");
+  endtask
+
+  // one slice's share of a linear stream of chip lines
+
+  task automatic test_interleave();
+    int slice;
+    int group;
+    int unmapped;
+    logic [34:0] chip_line;
+    logic [34:0] lines[$];
+    int bank_requests [4];
+    int set_requests [256];
+    int reads_by_bank [4];
+    int reads_before;
+    logic [31:0] hits [3];
+    logic [31:0] misses [3];
+    logic [31:0] conflicts;
+    int sets_used;
+    int banks_used;
+    int uneven_sets;
+    string mode;
+    slice = 5;
+    group = 1;
+    unmapped = 0;
+    void'($value$plusargs("interleave_group=%d", group));
+    void'($value$plusargs("interleave_unmapped=%d", unmapped));
+    mode = unmapped != 0 ? "interleave unmapped" : "interleave";
+    latency_min = 8;
+    latency_max = 40;
+
+    // 2,048 lines of this slice, in chip order
+    chip_line = 35'h12_3457;
+    while (lines.size() < 2048) begin
+      if (slice_of_line(chip_line, group) == slice)
+        lines.push_back(unmapped != 0 ? chip_line : slice_local_line(chip_line, group));
+      chip_line++;
+    end
+
+    settle_ring();
+    read_counters(hits[0], misses[0], conflicts);
+    for (int pass = 1; pass <= 2; pass++) begin
+      for (int i = 0; i < 4; i++) begin
+        bank_requests[i] = 0;
+        reads_by_bank[i] = bank_reads[i];
+      end
+      for (int i = 0; i < 256; i++)
+        set_requests[i] = 0;
+      reads_before = mem_reads;
+      foreach (lines[i]) begin
+        send_read({lines[i], 5'(stim_random())}, 8'(i % 16));
+        bank_requests[lines[i][1:0]]++;
+        set_requests[lines[i][7:0]]++;
+      end
+      drain($sformatf("interleave pass %0d", pass), 40000, 40);
+      for (int i = 0; i < 4; i++)
+        reads_by_bank[i] = bank_reads[i] - reads_by_bank[i];
+      settle_ring();
+      read_counters(hits[pass], misses[pass], conflicts);
+      sets_used = 0;
+      banks_used = 0;
+      for (int i = 0; i < 256; i++)
+        if (set_requests[i] > 0)
+          sets_used++;
+      for (int i = 0; i < 4; i++)
+        if (bank_requests[i] > 0)
+          banks_used++;
+      $display("%s pass %0d: %0d hits, %0d misses, %0d memory reads, requests by bank %0d %0d %0d %0d, %0d of 256 sets, reads by bank %0d %0d %0d %0d",
+               mode, pass, hits[pass] - hits[pass - 1], misses[pass] - misses[pass - 1],
+               mem_reads - reads_before, bank_requests[0], bank_requests[1], bank_requests[2], bank_requests[3], sets_used,
+               reads_by_bank[0], reads_by_bank[1], reads_by_bank[2], reads_by_bank[3]);
+      if (unmapped != 0)
+        continue;
+      uneven_sets = 0;
+      for (int i = 0; i < 256; i++)
+        if (set_requests[i] != 8)
+          uneven_sets++;
+      if (bank_requests[0] != 512 || bank_requests[1] != 512 || bank_requests[2] != 512 || bank_requests[3] != 512 ||
+          uneven_sets != 0)
+        fail($sformatf("pass %0d: requests by bank %0d %0d %0d %0d and %0d sets without exactly 8, expected 512 a bank and 8 a set",
+                       pass, bank_requests[0], bank_requests[1], bank_requests[2], bank_requests[3], uneven_sets));
+      if (pass == 1) begin
+        expect_traffic("interleave first pass", reads_before, mem_writes, 2048, 0);
+        if (reads_by_bank[0] != 512 || reads_by_bank[1] != 512 || reads_by_bank[2] != 512 || reads_by_bank[3] != 512)
+          fail($sformatf("first pass: memory reads by bank %0d %0d %0d %0d, expected 512 each", reads_by_bank[0],
+                         reads_by_bank[1], reads_by_bank[2], reads_by_bank[3]));
+        if (misses[1] - misses[0] != 2048 || hits[1] != hits[0])
+          fail($sformatf("first pass: %0d misses and %0d hits counted, expected 2048 and 0", misses[1] - misses[0],
+                         hits[1] - hits[0]));
+      end
+      else begin
+        expect_traffic("interleave second pass", reads_before, mem_writes, 0, 0);
+        if (hits[2] - hits[1] != 2048 || misses[2] != misses[1])
+          fail($sformatf("second pass: %0d hits and %0d misses counted, expected 2048 and 0", hits[2] - hits[1],
+                         misses[2] - misses[1]));
+      end
+    end
+    if (unmapped != 0)
+      $display("interleave unmapped: chip addresses forwarded, %0d of 2048 lines hit in the second pass (%0d KB reused), %0d bank and %0d sets in use, room for %0d lines (%0d KB)",
+               hits[2] - hits[1], (hits[2] - hits[1]) * 32 / 1024, banks_used, sets_used, sets_used * 8,
+               sets_used * 8 * 32 / 1024);
+  endtask
+
+  // in-order issue set while an entry waits for a locked way
+
+  task automatic release_fill(logic [34:0] line);
+    for (int i = 0; i < fills.size(); i++)
+      if (fills[i].line == line)
+        fills[i].due = core_cycle;
+  endtask
+
+  // F flushes A, W reads A behind F, Y reads B of the same set. With way 0
+  // alone allowed, Y's miss locks it and W waits for a way. Y's fill is held
+  // until the in-order bit has reached the core, so that Y's replay must pass
+  // the older W.
+  task automatic in_order_lock(int bank, int set, int tag);
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    int reads_before;
+    int writes_before;
+    line_a = address(bank, set, tag);
+    line_b = address(bank, set, tag + 1);
+    set_control(32'h0000_0101);
+    send(OP_WRITE, line_a, 8'h80, 1, 2'd0);
+    drain("in-order: A written", 20000, 4);
+    slow_line = line_b[39:5];
+    slow_latency = 100000;
+    reads_before = mem_reads;
+    writes_before = mem_writes;
+    send(OP_FLUSH, line_a, 8'h81, 1);
+    send_read(line_a, 8'h82, 1);
+    send_read(line_b, 8'h83, 1);
+    core_wait(150);
+    if (source_waiting(8'h81))
+      fail($sformatf("bank %0d: flush F unanswered", bank));
+    if (!source_waiting(8'h82) || !source_waiting(8'h83))
+      fail($sformatf("bank %0d: W or Y answered while Y's fill was held", bank));
+    expect_traffic("in-order: F, W and Y issued", reads_before, writes_before, 1, 1);
+    expect_writeback("in-order: flush F", line_a);
+
+    ring_write(REG_CONTROL, 32'h0000_0105);
+    ring_wait(24);
+    release_fill(line_b[39:5]);
+    slow_line = '1;
+    drain($sformatf("bank %0d: in-order set while W waits for the way Y holds", bank), 4000, 4);
+    expect_traffic("in-order: W after Y's replay", reads_before, writes_before, 2, 1);
+  endtask
+
+  task automatic test_in_order();
+    int start_sent;
+    int writes;
+    logic [31:0] settings [6];
+    settings = '{32'h0000_0105, 32'h0000_0101, 32'h0000_0005, 32'h0000_0001, 32'h0000_0305, 32'h0000_0001};
+    for (int bank = 0; bank < 4; bank++)
+      in_order_lock(bank, 12 + bank, 1400 + 4 * bank);
+
+    // the bit cleared in traffic
+    latency_min = 10;
+    latency_max = 80;
+    start_sent = requests_sent;
+    for (int i = 0; i < 300; i++)
+      random_request(0, 3, 20, 21, 12, 4, 2);
+    while (requests_sent < start_sent + 120)
+      @(posedge clk_core);
+    ring_write(REG_CONTROL, 32'h0000_0101);
+    drain("in-order cleared in traffic", 20000);
+
+    // toggled in traffic with misses
+    for (int i = 0; i < 1200; i++)
+      random_request(0, 3, 22, 23, 12, 6, 3);
+    writes = 0;
+    while (req_queue.size() > 0) begin
+      ring_wait(stim_range(4, 40));
+      ring_write(REG_CONTROL, settings[stim_range(0, 5)]);
+      writes++;
+    end
+    drain("in-order toggled in traffic", 20000);
+    $display("in_order: %0d control writes in random traffic", writes);
+    set_control(32'h0000_0001);
+    latency_min = 8;
+    latency_max = 30;
+    flush_all_and_compare("in_order");
+  endtask
+
+  // counter clear as a command
+
+  task automatic counter_traffic(int cold);
+    for (int i = 0; i < 12; i++)
+      send_read(address(2, i % 4, 1), 8'(i % 3));
+    send_read(address(3, 60, cold), 8'h44);
+    drain("counter traffic", 20000, 4);
+  endtask
+
+  task automatic expect_counters(string where, logic [31:0] hits, logic [31:0] misses, logic [31:0] conflicts);
+    logic [31:0] hit_value;
+    logic [31:0] miss_value;
+    logic [31:0] conflict_value;
+    read_counters(hit_value, miss_value, conflict_value);
+    if (hit_value !== hits || miss_value !== misses || conflict_value !== conflicts)
+      fail($sformatf("%s: counters read hit %0d miss %0d conflict %0d, expected %0d %0d %0d", where, hit_value,
+                     miss_value, conflict_value, hits, misses, conflicts));
+  endtask
+
+  // the pair starts at ring cycle phase modulo 60, a multiple of every copy
+  // loop period from 3 to 6 ring cycles, so the phases 0 to 7 meet the loop
+  // at every offset
+  task automatic clear_pair(int phase, logic [31:0] second, output bit lost);
+    ring_command_t clear_command;
+    ring_command_t second_command;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] conflicts;
+    bit seen_clear;
+    bit seen_second;
+    counter_traffic(1500 + phase + (second[0] ? 0 : 8));
+    settle_ring();
+    read_counters(hits, misses, conflicts);
+    if (hits == 0 || misses == 0 || conflicts == 0)
+      fail($sformatf("clear phase %0d: counters hit %0d miss %0d conflict %0d before the clear, expected none at 0", phase,
+                     hits, misses, conflicts));
+
+    // sampled just after the edge, since the ring model counts at the edge
+    ring_busy = 1'b1;
+    @(posedge clk_ring);
+    #0.01;
+    while (ring_cycle % 60 != phase) begin
+      @(posedge clk_ring);
+      #0.01;
+    end
+    ring_returns.delete();
+    ring_return_cycles.delete();
+    clear_command = {1'b1, 5'd0, REG_CONTROL, 32'h0000_0003};
+    second_command = {1'b1, 5'd0, REG_CONTROL, second};
+    ring_queue.push_back(clear_command);
+    ring_queue.push_back(second_command);
+    ring_wait(5);
+    #0.01;
+    seen_clear = 1'b0;
+    seen_second = 1'b0;
+    foreach (ring_returns[i])
+      if (ring_returns[i].write && ring_returns[i].node == 5'd31 && ring_returns[i].addr == REG_CONTROL) begin
+        if (!seen_clear && ring_returns[i].data == 32'h0000_0003)
+          seen_clear = 1'b1;
+        else if (seen_clear && ring_returns[i].data == second)
+          seen_second = 1'b1;
+      end
+    if (!seen_clear || !seen_second)
+      fail($sformatf("clear phase %0d: the two control writes did not come back in order", phase));
+    ring_busy = 1'b0;
+
+    // reads leave the node 32 ring cycles or more after the clear
+    ring_wait(32);
+    read_counters(hits, misses, conflicts);
+    lost = hits != 0 || misses != 0 || conflicts != 0;
+    if (lost)
+      fail($sformatf("clear then %h in the next ring cycle, phase %0d: counters read hit %0d miss %0d conflict %0d, expected 0",
+                     second, phase, hits, misses, conflicts));
+    expect_register("control after the pair", REG_CONTROL, second & CONTROL_READABLE);
+    if (!second[0])
+      set_control(32'h0000_0001);
+  endtask
+
+  // bounds on the hit count read after a clear in a stream of hits, from
+  // the requests sent and answered around the clear and the read
+  task automatic clear_in_traffic();
+    int start_sent;
+    int clear_cycle;
+    int read_cycle;
+    int lowest;
+    int highest;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] misses;
+    for (int bank = 0; bank < 4; bank++)
+      warm(bank, 0, 8, 1, 1);
+    drain("clear: warm-up", 20000, 4);
+    start_sent = requests_sent;
+    for (int i = 0; i < 4000; i++)
+      send_read(address(stim_range(0, 3), stim_range(0, 7), 1), 8'(i % 8));
+    while (requests_sent < start_sent + 600)
+      @(posedge clk_core);
+    ring_write(REG_CONTROL, 32'h0000_0003);
+    clear_cycle = ring_access_cycle - 8;
+    ring_wait(56);
+    ring_read(REG_HIT, value);
+    read_cycle = ring_access_cycle - 8;
+    ring_read(REG_MISS, misses);
+    lowest = answered_history[read_cycle - 16 * 8 - 16] - sent_history[clear_cycle + 16 * 8 + 16];
+    highest = sent_history[read_cycle] - answered_history[clear_cycle - 16];
+    $display("clear in traffic: hit count %0d, bounds %0d to %0d", value, lowest, highest);
+    if (lowest <= 0)
+      fail("clear in traffic: the read comes too soon after the clear to bound the count");
+    if (int'(value) < lowest || int'(value) > highest)
+      fail($sformatf("clear in traffic: hit count %0d, expected %0d to %0d from the requests after the clear", value,
+                     lowest, highest));
+    if (misses != 0)
+      fail($sformatf("clear in traffic: miss count %0d, expected 0 in a stream of hits", misses));
+    ring_wait(60);
+    ring_read(REG_HIT, later);
+    if (later == 0 || later <= value)
+      fail($sformatf("clear in traffic: hit count %0d later in the stream, after %0d", later, value));
+    drain("clear in traffic", 20000, 4);
+  endtask
+
+  task automatic test_clear();
+    bit lost;
+    string lost_phases;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] conflicts;
+    warm(2, 0, 4, 1, 1);
+    drain("warm-up");
+
+    // clear, then a control write in the next ring cycle
+    lost_phases = "";
+    for (int zero = 0; zero < 2; zero++)
+      for (int phase = 0; phase < 8; phase++) begin
+        clear_pair(phase, zero != 0 ? 32'h0000_0000 : 32'h0000_0001, lost);
+        if (lost)
+          lost_phases = {lost_phases, $sformatf(" %0d/%0d", phase, zero != 0 ? 0 : 1)};
+      end
+    $display("clear pairs lost (phase/second write):%s", lost_phases == "" ? " none" : lost_phases);
+
+    clear_in_traffic();
+
+    // bit 1 reads as 0
+    ring_write(REG_CONTROL, 32'h0000_0003);
+    expect_register("clear command", REG_CONTROL, 32'h0000_0001);
+    ring_write(REG_CONTROL, 32'h0000_ff07);
+    expect_register("clear command with a way mask", REG_CONTROL, 32'h0000_ff05);
+    set_control(32'h0000_0001);
+
+    // a write of 0 to bit 1 alone clears nothing
+    counter_traffic(1530);
+    settle_ring();
+    read_counters(hits, misses, conflicts);
+    ring_write(REG_CONTROL, 32'h0000_0001);
+    ring_write(REG_CONTROL, 32'h0000_0101);
+    ring_wait(32);
+    expect_counters("after control writes without a clear", hits, misses, conflicts);
+    set_control(32'h0000_0001);
+
+    // clear with the counters disabled
+    ring_write(REG_CONTROL, CONTROL_CLEAR);
+    ring_wait(32);
+    expect_counters("clear with counting disabled", 0, 0, 0);
+    counter_traffic(1531);
+    settle_ring();
+    expect_counters("traffic with counting disabled", 0, 0, 0);
+    set_control(32'h0000_0001);
+    counter_traffic(1532);
+    settle_ring();
+    read_counters(hits, misses, conflicts);
+    if (hits != 12 || misses != 1)
+      fail($sformatf("counting enabled again: hit %0d miss %0d, expected 12 and 1", hits, misses));
+    flush_all_and_compare("clear");
+  endtask
+
   task automatic configure();
     case (test_name)
       "latency", "workload": begin
         pool_size = 64;
         credit_delay_max = 0;
       end
+      "reset_skew": pool_size = 3;
       "random": begin
         pool_size = seed == 1 ? 2 : 1;
         credit_delay_max = seed == 1 ? 8 : 4;
@@ -1837,6 +2305,7 @@ module fennec_l2s_tb;
 
   // main sequence
   initial begin
+    int eager;
     errors = 0;
     finished = 1'b0;
     core_cycle = 0;
@@ -1864,6 +2333,13 @@ module fennec_l2s_tb;
     status_steady = 1'b0;
     sticky_expected = 1'b0;
     counters_monotonic = 1'b0;
+    credit_freeze = 1'b0;
+    xbar_own_reset = 1'b0;
+    xbar_rst_n = 1'b1;
+    eager = 0;
+    void'($value$plusargs("xbar_eager=%d", eager));
+    xbar_eager = eager != 0;
+    xbar_first_resp_credit = -1;
     ring_busy = 1'b0;
     background_index = 0;
     for (int i = 0; i < 5; i++)
@@ -1887,6 +2363,8 @@ module fennec_l2s_tb;
     read_pending = '0;
     ids_seen = '0;
     mem_reads = 0;
+    for (int i = 0; i < 4; i++)
+      bank_reads[i] = 0;
     mem_writes = 0;
     fills_taken = 0;
     strays_taken = 0;
@@ -1912,6 +2390,11 @@ module fennec_l2s_tb;
     writeback_log.delete();
     ring_queue.delete();
     ring_returns.delete();
+    ring_return_cycles.delete();
+    sent_history.delete();
+    answered_history.delete();
+    sent_history.push_back(0);
+    answered_history.push_back(0);
 
     // inputs idle
     req_valid = 1'b0;
@@ -1961,6 +2444,10 @@ module fennec_l2s_tb;
       "latency": test_latency();
       "workload": test_workload();
       "random": test_random();
+      "reset_skew": test_reset_skew();
+      "interleave": test_interleave();
+      "in_order": test_in_order();
+      "clear": test_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

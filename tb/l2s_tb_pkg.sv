@@ -50,7 +50,11 @@ package l2s_tb_pkg;
     logic [5:0] id;
   } writeback_t;
 
-  localparam logic [31:0] CONTROL_WRITABLE = 32'h0000_ff07;
+  // bit 1 is a clear command and reads as 0
+  localparam logic [31:0] CONTROL_READABLE = 32'h0000_ff05;
+  localparam logic [31:0] CONTROL_CLEAR = 32'h0000_0002;
+
+  localparam int CHIP_SLICES = 24;
 
   // ring checker modes for the beat sampled at an edge
   localparam logic [1:0] RING_DROP = 2'd1;
@@ -74,6 +78,15 @@ package l2s_tb_pkg;
       if (mask[i])
         value[8*i +: 8] = data[8*i +: 8];
     return value;
+  endfunction
+
+  // chip line to slice-local line, for groups of lines_per_group lines a slice
+  function automatic logic [34:0] slice_local_line(logic [34:0] chip_line, int lines_per_group);
+    return 35'(lines_per_group) * (chip_line / 35'(CHIP_SLICES * lines_per_group)) + chip_line % 35'(lines_per_group);
+  endfunction
+
+  function automatic int slice_of_line(logic [34:0] chip_line, int lines_per_group);
+    return int'((chip_line / 35'(lines_per_group)) % 35'(CHIP_SLICES));
   endfunction
 
   function automatic logic [39:0] line_address(int bank, int set, int tag, logic [4:0] offset);

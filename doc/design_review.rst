@@ -122,7 +122,7 @@ whose results are listed in Protocol models.
        the first request credit, which follows the 64-cycle tag sweep, and
        its port leaves reset within 64 cycles of the slice. The integration
        notes asked for this already; the interface now states it too.
-     - bench run test=reset_skew
+     - bench run test=core_reset
    * - DR-12
      - A crossbar that forwards the chip's address unchanged, with 24 slices
        interleaved by line, gives a slice lines whose bits [7:5] never
@@ -132,7 +132,7 @@ whose results are listed in Protocol models.
      - ``req_addr`` and ``mem_req_addr`` are slice-local: the crossbar
        divides the slice selection out. The mapping is in the interface and
        in the reference model.
-     - bench run test=interleave, reference-model tests
+     - bench run test=basic, reference-model tests
    * - DR-13
      - In-order issue is set while an entry waits for a way whose lock is
        held by a younger entry's miss. The younger entry's replay waits
@@ -141,7 +141,7 @@ whose results are listed in Protocol models.
      - serious
      - In-order issue holds back only entries that have not been issued yet;
        a replay is never held back. The bit may change at any time.
-     - bench run test=in_order
+     - bench run test=locked
    * - DR-14
      - Counter clear is written 1 and then 0 in the next ring cycle. The copy
        loop samples the register before the first write and after the
@@ -151,4 +151,4 @@ whose results are listed in Protocol models.
      - Counter clear is a command: the node holds it pending until a copy
        carries it, a write of 0 does not cancel it, and the core clears the
        counters once for that copy. The bit reads as 0.
-     - bench run test=clear
+     - bench run test=ring

@@ -852,7 +852,10 @@ The DR numbers are the findings of Fennec-L2S design review.
    * - run
      - covers
    * - ``+test=basic``
-     - hits and misses with clean and dirty victims, flush, reserved opcode
+     - hits and misses with clean and dirty victims, flush, reserved opcode,
+       then one slice's share of a linear stream of chip addresses, mapped
+       to slice-local addresses as the crossbar does: every line of 64 KB
+       kept, the requests even over all banks and sets (DR-12)
    * - ``+test=hazard``
      - same-line triples with the spacing swept so that admission meets
        completion (DR-2), back-to-back streams to one bank with exactly one
@@ -862,17 +865,25 @@ The DR numbers are the findings of Fennec-L2S design review.
        several sources interleaved
    * - ``+test=locked``
      - sets with every way locked, way mask written to 0 and to single ways in
-       mid-traffic with misses (DR-7)
+       mid-traffic with misses (DR-7), then the in-order issue bit set while
+       an entry waits for a way locked by a younger entry's miss, and toggled
+       in random traffic with misses (DR-13)
    * - ``+test=core_reset``
      - core reset alone in mid-traffic with reads outstanding, the crossbar and
        memory models reset with it, a request in the first cycle that a credit
        allows, reset asserted in mid-cycle with a fill and a credit pending,
-       misses that reuse ids after it (DR-4, DR-5, DR-10)
+       misses that reuse ids after it (DR-4, DR-5, DR-10), then core resets
+       with the crossbar model's port released from 4 cycles before to 8
+       after the slice, the model sending its response credits only after
+       its first request credit, every request answered and every credit
+       kept (DR-11)
    * - ``+test=ring``
      - control writes followed by a ring reset alone and by a core reset
        alone, checking the ring read-back and the core's behaviour (DR-6),
        a packet in the first ring cycle after the reset, ring reads during
-       traffic
+       traffic, then a counter clear followed in the next ring cycle by a
+       second control write at eight phases of the copy loop, and clears in
+       traffic (DR-14)
    * - ``+test=stray_fill``
      - a fill for an id that no entry waits for, the sticky error bit, traffic
        continuing (DR-5)
@@ -887,22 +898,14 @@ The DR numbers are the findings of Fennec-L2S design review.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - mixed opcodes on a small set of lines and sets, short credits,
        variable memory latency
-   * - ``+test=reset_skew``
-     - core resets with the crossbar model's port released a few cycles
-       before and after the slice, the model sending its first response
-       credits at once after its first request credit, every request
-       answered (DR-11)
-   * - ``+test=interleave``
-     - one slice's share of a linear stream of chip addresses, mapped to
-       slice-local addresses as the crossbar does: every line of 64 KB kept,
-       the requests spread over all banks (DR-12)
-   * - ``+test=in_order``
-     - the in-order issue bit set while an entry waits for a way locked by a
-       younger entry's miss, and cleared again in traffic (DR-13)
-   * - ``+test=clear``
-     - a counter clear followed in the next ring cycle by a control write of
-       0, clears written during traffic, read back after 32 ring cycles
-       (DR-14)
+
+The second part of ``basic``, ``locked``, ``core_reset`` and ``ring`` also
+runs alone, as ``+test=interleave``, ``+test=in_order``, ``+test=reset_skew``
+and ``+test=clear``. With ``+xbar_eager=1`` the crossbar model sends its
+response credits as soon as its own port leaves reset, against the rule of
+the interface, and the reset-skew sequence then fails on lost credits. With
+``+interleave_unmapped=1`` the interleave sequence forwards the chip address
+unchanged and prints how little of the slice is used, without checking.
 
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

@@ -82,49 +82,63 @@ computed from the state before the edge, as in the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 32
+   :widths: 30 14 14 14 28
 
    * - item
      - first run
      - second run
+     - third run
      - slice
    * - banks x queue entries
      - 2 x 2
      - 1 x 2
+     - 1 x 3
      - 4 x ``QUEUE_DEPTH``
    * - sets x ways
      - 1 x 1
      - 1 x 2
+     - 1 x 1
      - 64 x 8
    * - lines per bank
      - 2
      - 3
+     - 2
      - 2\ :sup:`33`
    * - return slots
      - 2
      - 2
+     - 3
      - 64
    * - sources
      - 1
      - 2
+     - 1
      - 256
    * - memory FIFO
      - 4
      - 4
+     - 4
      -
 
-The second run is made by ``make`` from the same file by changing four
-constants. Together the two runs cover the interaction of two banks through
-the select, the memory FIFO and the fill register, and the interaction of two
-sources in the return buffer. A run with two banks and two sources was cut,
-because it had not finished after 264 s and more than 2.8 million states.
+The second and third runs are made by ``make`` from the same file by changing
+four and three constants. The first two runs together cover the interaction
+of two banks through the select, the memory FIFO and the fill register, and
+the interaction of two sources in the return buffer. A run with two banks and
+two sources was cut, because it had not finished after 264 s and more than 2.8
+million states.
+
+The third run is needed for in-order issue. An older entry can wait for a way
+locked by a younger entry's miss only if the younger entry was granted first,
+which needs a third entry that keeps the older one from being granted. Every
+valid entry holds a return slot, so with two slots no more than two entries
+are valid in the whole slice, and the first two runs cannot reach this case.
 
 Each queue entry holds valid, opcode, line, source, slot, the dependency
-vector, in flight, waiting for a fill, waiting for a way, replay, way and its
-age. Each bank holds the issue register and the T2 and T3 stage registers, a
-tag store with valid, dirty, lock and LRU, and the memory's copy of its
-lines. The return buffer holds valid, complete, release, tail, source and
-next link for each slot. Fields of an idle entry, stage, way or slot are
+vector, in flight, waiting for a fill, waiting for a way, replay, issued, way
+and its age. Each bank holds the issue register and the T2 and T3 stage
+registers, a tag store with valid, dirty, lock and LRU, and the memory's copy
+of its lines. The return buffer holds valid, complete, release, tail, source
+and next link for each slot. Fields of an idle entry, stage, way or slot are
 undefined, so they never split states.
 
 Data is modelled as one bit on every copy of a line (way, memory, write-back
@@ -132,6 +146,19 @@ in the FIFO, read outstanding at the memory, staged fill), which is set when
 the copy holds the latest write executed to that line. A write clears the bit
 on every other copy. Together with the order check this shows that a read
 returns the latest earlier write.
+
+The in-order issue bit is one state bit, and the issued bit of an entry is
+set at its first grant and cleared at allocation. While the in-order bit is
+1, an entry that is not issued is held back while any older entry is valid in
+either bank. A separate rule, the ring write, sets the bit between any two
+edges. The bit is never cleared again, so a hang that only clearing it would
+end still counts as a deadlock. A hang with the bit at 0 is found in the copy
+of its state with the bit set, because the bit only removes grants, so every
+deadlock trace ends with the ring write.
+
+Clearing the bit in traffic is not checked. With writes in both directions
+and a ghost bit that ends them, the first run had not finished after 300 s
+and 4.4 million states.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +179,20 @@ returns the latest earlier write.
        bit is set exactly on the oldest slot of each source
    * - pipeline
      - no two accesses of one bank one cycle apart, one completion a cycle,
-       an access only for an entry in flight, a fill only for a waiting entry
+       an access only for an entry in flight, a fill only for a waiting entry,
+       an entry in flight, waiting or replaying has been issued
    * - deadlock
      - Rumur's stuttering check, which fails on a state from which every
        enabled edge leads back to the same state
 
-The fixes of the design review (DR-1, DR-2, DR-3) are each behind a constant
-(``FIX_IN_FLIGHT``, ``FIX_DEP_EXCLUDE``, ``FIX_RELEASE_BYPASS``), and the
-port reset of DR-4 is behind ``RESET_PORTS`` in the message model.
-``make model-without-fixes`` builds one copy with each constant at 0 and
-fails unless every copy finds a counterexample.
+The fixes of the design review (DR-1, DR-2, DR-3, DR-13) are each behind a
+constant (``FIX_IN_FLIGHT``, ``FIX_DEP_EXCLUDE``, ``FIX_RELEASE_BYPASS``,
+``FIX_IN_ORDER_REPLAY``), and the port reset of DR-4 is behind
+``RESET_PORTS`` in the message model. With ``FIX_IN_ORDER_REPLAY`` at 0, every
+older valid entry holds back any grant while the in-order bit is 1, so only
+the oldest valid entry can be granted. ``make model-without-fixes`` builds one
+copy with each constant at 0 and fails unless every copy finds a
+counterexample. The copy without the DR-13 fix has the third run's sizes.
 
 
 Results
@@ -183,33 +214,47 @@ team's machine with 2 threads.
      - 7 s
      - no error
    * - ``l2s_pipeline``
-     - 1,176,523
-     - 64 s
+     - 2,357,206
+     - 150 s
      - no error
    * - ``l2s_pipeline_one_bank``
-     - 1,626,018
-     - 72 s
+     - 3,252,036
+     - 163 s
+     - no error
+   * - ``l2s_pipeline_three_entries``
+     - 3,526,394
+     - 139 s
      - no error
    * - ``l2s_messages_no_port_reset``
      - 35
      - 0 s
      - invariant failed (credits)
    * - ``l2s_pipeline_no_in_flight``
-     - 2,893
+     - 4,654
      - 0 s
      - assertion failed (access not in flight)
    * - ``l2s_pipeline_no_dep_exclude``
-     - 60,856
-     - 2 s
+     - 139,080
+     - 6 s
      - deadlock
    * - ``l2s_pipeline_no_release_bypass``
-     - 21,720
+     - 37,634
      - 1 s
      - invariant failed (release bit)
+   * - ``l2s_pipeline_no_in_order_replay``
+     - 597,263
+     - 18 s
+     - deadlock
 
 The times do not include generating and compiling the verifiers, which takes
-about one minute for each model. With two threads the state count at which a
-counterexample is found varies a little from run to run.
+up to one and a half minutes for each model. With two threads the state count
+at which a counterexample is found varies from run to run (476,458 states in
+14 s in a run of the copy without the DR-13 fix built by hand). The in-order
+bit about doubled the state counts of the pipeline runs.
+
+A copy without the DR-13 fix at the first run's sizes, made by hand with the
+same change of constant, found no error in 2,363,030 states and 146 s, as
+expected from the third run's reasoning above.
 
 
 Counterexamples
@@ -234,11 +279,11 @@ from the first request on the port.
      - ``+test=hazard``, and a single write miss at an idle slice in
        ``+test=basic``
    * - DR-2
-     - A read miss of line L replays and completes at the end of cycle 29,
-       the cycle in which a read of L is admitted into the other entry. The
-       new dependency bit on the freed entry never clears. A third read of L
-       takes the freed entry and depends on the second, so each waits for the
-       other and the bank stops.
+     - A flush of line L, which is not cached, completes at the end of
+       cycle 5, the cycle in which a read of L is admitted into the other
+       entry. The new dependency bit on the freed entry never clears. A
+       second read of L takes the freed entry in cycle 8 and depends on the
+       first, so each waits for the other and the bank stops.
      - ``+test=hazard``, whose spacing sweep must also start from a replayed
        miss, not only from a hit
    * - DR-3
@@ -253,6 +298,18 @@ from the first request on the port.
        crossbar holds or has in flight three credits against a two-entry
        FIFO.
      - ``+test=core_reset``
+   * - DR-13
+     - In one bank, a flush of line 1 is granted in cycle 2, a read of line 1
+       that depends on it is admitted in cycle 2 and a read of line 0 in
+       cycle 3. The read of line 1 depends on the flush until the end of
+       cycle 5, so the read of line 0 is granted first, in cycle 4. Its miss
+       locks the only way, and the read of line 1, granted in cycle 6, finds
+       the way locked and waits for a way from the end of cycle 9. The fill
+       wakes the read of line 0 for its replay at the end of cycle 13, and
+       then the ring sets the in-order bit. The replay is held back by the
+       older read, which waits for the lock that only the replay clears, and
+       the bank stops.
+     - ``+test=in_order``
    * - stray fill
      - In the first version of the message model a stray fill waited in the
        fill register while an entry with its id missed. The entry then took
@@ -297,6 +354,8 @@ stated here.
   one access every second cycle and a fill waits for an idle T1, no access
   reads a row in the cycle another writes it, so the model reads the tags
   at T2. The pipeline check above would fail if this spacing were broken.
+* The in-order hold looks at every bank's queue, and an entry whose
+  completion is applied at the edge still counts as valid in that cycle.
 * A core reset drops the crossbar's record of its outstanding requests with
   its port logic. The crossbar must not wait for a response to a request
   sent before the reset.
@@ -311,13 +370,12 @@ Left out
 
 The pipeline model leaves out the reserved opcode, byte masks (a write
 replaces the whole line, so merging is not checked), the allocation way mask
-and the wake on a configuration change (DR-7), the in-order debug setting, the
-tag sweep after reset, the counters and the ring. The write buffer is left
-out because its index travels with the request and its entries cannot run
-out. The input FIFO is reduced to the port register, and the crossbar may send
-whenever that register is free at the edge. Credits and the FIFO are checked
-in the message model, and response credits there too, so the pipeline model
-never holds a response back.
+and the wake on a configuration change (DR-7), the tag sweep after reset, the
+counters and the ring. The write buffer is left out because its index travels
+with the request and its entries cannot run out. The input FIFO is reduced to
+the port register, and the crossbar may send whenever that register is free at
+the edge. Credits and the FIFO are checked in the message model, and response
+credits there too, so the pipeline model never holds a response back.
 
 The message model leaves out data, lines and the bank pipeline. Resets of the
 ring domain are not modelled.

@@ -12,6 +12,7 @@ const
   FIX_IN_FLIGHT: 1;
   FIX_DEP_EXCLUDE: 1;
   FIX_RELEASE_BYPASS: 1;
+  FIX_IN_ORDER_REPLAY: 1;
 
 type
   Bank: 0..BANKS-1;
@@ -46,6 +47,7 @@ type
     wait_fill: boolean;
     wait_way: boolean;
     replay: boolean;
+    issued: boolean;
     way: Way;
   end;
 
@@ -114,6 +116,7 @@ type
     fill_bank: Bank;
     fill_index: Index;
     fill_fresh: boolean;
+    in_order: boolean;
   end;
 
 var
@@ -151,6 +154,16 @@ begin
          & !s.banks[b].queue[i].wait_fill
          & !s.banks[b].queue[i].wait_way
          & !bank_busy(b);
+end;
+
+-- in-order issue
+function held(b: Bank; i: Index): boolean;
+begin
+  return s.in_order
+         & (FIX_IN_ORDER_REPLAY = 0 | !s.banks[b].queue[i].issued)
+         & exists c: Bank do exists j: Index do
+             s.banks[c].queue[j].valid & s.banks[c].queue[j].age < s.banks[b].queue[i].age
+           endexists endexists;
 end;
 
 function released_slot(): Slot;
@@ -531,6 +544,7 @@ begin
       e.wait_fill := false;
       e.wait_way := false;
       e.replay := false;
+      e.issued := false;
       undefine e.way;
       count := 0;
       for j: Index do
@@ -592,7 +606,7 @@ begin
   if MEM_DEPTH - s.outgoing_count >= 2 * (accesses_in_flight() + 1) then
     for b: Bank do
       for j: Index do
-        if ready(b, j) & (!grant_found | s.banks[b].queue[j].age < best) then
+        if ready(b, j) & !held(b, j) & (!grant_found | s.banks[b].queue[j].age < best) then
           grant_found := true;
           grant_bank := b;
           grant_index := j;
@@ -633,6 +647,7 @@ begin
   if grant_found then
     assert !n.banks[grant_bank].s1.valid;
     n.banks[grant_bank].queue[grant_index].in_flight := true;
+    n.banks[grant_bank].queue[grant_index].issued := true;
     n.banks[grant_bank].s1.valid := true;
     n.banks[grant_bank].s1.fill := false;
     n.banks[grant_bank].s1.index := grant_index;
@@ -676,6 +691,7 @@ begin
   s.outgoing_count := 0;
   s.fill_staged := false;
   s.fill_taken := false;
+  s.in_order := false;
 end;
 
 -- inputs of one cycle
@@ -730,6 +746,17 @@ ruleset memory_ready: boolean do
   end;
 endruleset;
 
+-- ring write of the in-order bit
+-- set once between two edges and never cleared, so a hang that only clearing it
+-- would end is still a deadlock. a hang with the bit clear shows in the copy of
+-- its state with the bit set, since the bit only removes grants
+rule "ring sets in-order issue"
+  !s.in_order
+==>
+begin
+  s.in_order := true;
+end;
+
 -- ownership
 invariant "every lock has an owner"
   forall b: Bank do forall w: Way do
@@ -758,6 +785,15 @@ invariant "no line in two ways"
            & (s.banks[b].tags[w].valid | s.banks[b].tags[w].lock))
       -> s.banks[b].tags[v].line != s.banks[b].tags[w].line
   endforall endforall endforall;
+
+-- issue
+invariant "an entry in the pipeline or waiting has been issued"
+  forall b: Bank do forall i: Index do
+    (s.banks[b].queue[i].valid
+     & (s.banks[b].queue[i].in_flight | s.banks[b].queue[i].wait_fill
+        | s.banks[b].queue[i].wait_way | s.banks[b].queue[i].replay))
+      -> s.banks[b].queue[i].issued
+  endforall endforall;
 
 -- order
 invariant "release bit set exactly on the oldest slot of its source"

@@ -2,8 +2,8 @@ MODEL_BUILD := build/model
 RUMUR_FLAGS := --threads 2 --deadlock-detection stuttering
 MODEL_TIME_LIMIT := 300
 
-MODEL_PASS := l2s_messages l2s_pipeline l2s_pipeline_one_bank
-MODEL_FAIL := l2s_messages_no_port_reset l2s_pipeline_no_in_flight l2s_pipeline_no_dep_exclude l2s_pipeline_no_release_bypass
+MODEL_PASS := l2s_messages l2s_pipeline l2s_pipeline_one_bank l2s_pipeline_three_entries
+MODEL_FAIL := l2s_messages_no_port_reset l2s_pipeline_no_in_flight l2s_pipeline_no_dep_exclude l2s_pipeline_no_release_bypass l2s_pipeline_no_in_order_replay
 
 .PHONY: model model-without-fixes
 
@@ -62,3 +62,18 @@ $(MODEL_BUILD)/l2s_pipeline_no_release_bypass.m: model/murphi/l2s_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  FIX_RELEASE_BYPASS: 1;/  FIX_RELEASE_BYPASS: 0;/' $< > $@
 	grep -q '^  FIX_RELEASE_BYPASS: 0;' $@
+
+# One bank with three entries and three slots is the smallest size at which an
+# older entry can wait for a way that a younger entry's miss has locked.
+THREE_ENTRIES := -e 's/^  BANKS: 2;/  BANKS: 1;/' -e 's/^  DEPTH: 2;/  DEPTH: 3;/' -e 's/^  SLOTS: 2;/  SLOTS: 3;/'
+three_entries_check = grep -q '^  BANKS: 1;' $@ && grep -q '^  DEPTH: 3;' $@ && grep -q '^  SLOTS: 3;' $@
+
+$(MODEL_BUILD)/l2s_pipeline_three_entries.m: model/murphi/l2s_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed $(THREE_ENTRIES) $< > $@
+	$(three_entries_check)
+
+$(MODEL_BUILD)/l2s_pipeline_no_in_order_replay.m: model/murphi/l2s_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed $(THREE_ENTRIES) -e 's/^  FIX_IN_ORDER_REPLAY: 1;/  FIX_IN_ORDER_REPLAY: 0;/' $< > $@
+	$(three_entries_check) && grep -q '^  FIX_IN_ORDER_REPLAY: 0;' $@

@@ -68,11 +68,7 @@
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reset_skew",
-      "+test=interleave",
-      "+test=in_order",
-      "+test=clear"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

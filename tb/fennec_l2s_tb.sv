@@ -53,6 +53,7 @@ module fennec_l2s_tb;
   int unsigned seed;
   real core_period;
   real ring_phase;
+  localparam real RING_PERIOD = 10.0;
 
   // run state
   int errors;
@@ -193,6 +194,8 @@ module fennec_l2s_tb;
     finished = 1;
     $display("%s: %0d requests, %0d responses, %0d memory reads, %0d write-backs, %0d fills, %0d core cycles", test_name,
              requests_sent, responses, mem_reads, mem_writes, fills_taken, core_cycle);
+    $display("%s: shortest reset pulses %0.3f ns on rst_core_n and %0.3f ns on rst_ring_n", test_name, core_reset_shortest,
+             ring_reset_shortest);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -269,7 +272,7 @@ module fennec_l2s_tb;
     void'($value$plusargs("seed=%d", seed));
     ring_phase = 0.37 + (seed % 16) * 0.55;
     #(ring_phase);
-    forever #5.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
   end
 
   // outputs at every core edge
@@ -573,6 +576,36 @@ module fennec_l2s_tb;
     end
   end
 
+  // reset pulse lengths
+  realtime core_reset_fall = -1.0;
+  realtime ring_reset_fall = -1.0;
+  realtime core_reset_shortest = 0.0;
+  realtime ring_reset_shortest = 0.0;
+
+  always @(negedge rst_core_n)
+    core_reset_fall = $realtime;
+
+  always @(negedge rst_ring_n)
+    ring_reset_fall = $realtime;
+
+  always @(posedge rst_core_n) begin
+    if (core_reset_fall >= 0.0) begin
+      if ($realtime - core_reset_fall < 3 * RING_PERIOD)
+        fail($sformatf("rst_core_n low for %0.3f ns, less than 3 clk_ring cycles", $realtime - core_reset_fall));
+      if (core_reset_shortest == 0.0 || $realtime - core_reset_fall < core_reset_shortest)
+        core_reset_shortest = $realtime - core_reset_fall;
+    end
+  end
+
+  always @(posedge rst_ring_n) begin
+    if (ring_reset_fall >= 0.0) begin
+      if ($realtime - ring_reset_fall < 3 * core_period)
+        fail($sformatf("rst_ring_n low for %0.3f ns, less than 3 clk_core cycles", $realtime - ring_reset_fall));
+      if (ring_reset_shortest == 0.0 || $realtime - ring_reset_fall < ring_reset_shortest)
+        ring_reset_shortest = $realtime - ring_reset_fall;
+    end
+  end
+
   // ring side
   function automatic string beat_text(ring_beat_t beat);
     return $sformatf("valid %b write %b node %0d addr %h data %h", beat.valid, beat.write, beat.node, beat.addr, beat.data);
@@ -741,11 +774,18 @@ module fennec_l2s_tb;
     end
   endtask
 
+  // the ring half of the copy loops is reset by rst_core_n too, so the pin
+  // stays low for four ring edges, more than the 3 ring cycles it needs
+  task automatic hold_core_reset(int cycles);
+    ring_wait(4);
+    core_wait(cycles);
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     @(posedge clk_core);
     #(core_period * 0.4);
     rst_core_n = 1'b0;
-    core_wait(cycles);
+    hold_core_reset(cycles);
     #(core_period * 0.3);
     rst_core_n = 1'b1;
   endtask
@@ -1434,7 +1474,7 @@ module fennec_l2s_tb;
     end
     #(core_period * 0.35);
     rst_core_n = 1'b0;
-    core_wait(4);
+    hold_core_reset(4);
     #(core_period * 0.3);
     rst_core_n = 1'b1;
     wait_core_ready(where);
@@ -1517,7 +1557,10 @@ module fennec_l2s_tb;
     ring_wait(2);
     #3.0;
     rst_ring_n = 1'b0;
-    ring_wait(3);
+    fork
+      ring_wait(3);
+      core_wait(4);
+    join
 
     // reads from the first cycle after release
     for (int i = 0; i < 6; i++)
@@ -2284,8 +2327,24 @@ module fennec_l2s_tb;
     flush_all_and_compare("clear");
   endtask
 
-  task automatic configure();
-    case (test_name)
+  task automatic set_knobs(string name);
+    pool_size = 16;
+    credit_delay_max = 2;
+    credit_percent = 100;
+    latency_min = 8;
+    latency_max = 30;
+    ready_percent = 100;
+    ready_hold = 1'b0;
+    slow_line = '1;
+    slow_latency = 0;
+    ring_background = 1'b0;
+    status_steady = 1'b0;
+    sticky_expected = 1'b0;
+    counters_monotonic = 1'b0;
+    credit_freeze = 1'b0;
+    xbar_own_reset = 1'b0;
+    xbar_rst_n = 1'b1;
+    case (name)
       "latency", "workload": begin
         pool_size = 64;
         credit_delay_max = 0;
@@ -2303,6 +2362,47 @@ module fennec_l2s_tb;
     endcase
   endtask
 
+  task automatic seed_random();
+    model_state = 64'h2545_f491_4f6c_dd1d ^ {32'h0, seed};
+    stim_state = 64'h9e37_79b9_7f4a_7c15 ^ {seed, 32'h0};
+  endtask
+
+  // both domains released apart, ring first. The core edges keep rst_ring_n
+  // low for its 3 core cycles when +period_ns slows the core clock.
+  task automatic reset_both(string where);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    fork
+      ring_wait(3);
+      core_wait(4);
+    join
+    #3.1;
+    rst_ring_n = 1'b1;
+    core_wait(11);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    wait_core_ready(where);
+  endtask
+
+  // A second sequence in the same run starts as its own run would. The knobs
+  // go back to their defaults, the random streams restart from the seed, and
+  // a reset of both domains clears the tags, the control register with its way
+  // mask, the counters and the sticky error bit. Every line was flushed at the
+  // end of the first sequence, so no data is lost with the tags.
+  task automatic next_sequence(string name);
+    drain($sformatf("end of %s", test_name), 20000, 40);
+    set_knobs(name);
+    background_index = 0;
+    for (int i = 0; i < 5; i++)
+      counter_last[i] = '0;
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    reset_both($sformatf("reset before %s", name));
+    touched_lines.delete();
+    seed_random();
+    $display("%s: %s sequence from core cycle %0d", test_name, name, core_cycle);
+  endtask
+
   // main sequence
   initial begin
     int eager;
@@ -2315,27 +2415,10 @@ module fennec_l2s_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    model_state = 64'h2545_f491_4f6c_dd1d ^ {32'h0, seed};
-    stim_state = 64'h9e37_79b9_7f4a_7c15 ^ {seed, 32'h0};
-
-    pool_size = 16;
-    credit_delay_max = 2;
-    credit_percent = 100;
-    latency_min = 8;
-    latency_max = 30;
-    ready_percent = 100;
-    ready_hold = 1'b0;
-    slow_line = '1;
-    slow_latency = 0;
+    seed_random();
+    set_knobs(test_name);
     mem_offer_held = 1'b0;
     mem_offer = '0;
-    ring_background = 1'b0;
-    status_steady = 1'b0;
-    sticky_expected = 1'b0;
-    counters_monotonic = 1'b0;
-    credit_freeze = 1'b0;
-    xbar_own_reset = 1'b0;
-    xbar_rst_n = 1'b1;
     eager = 0;
     void'($value$plusargs("xbar_eager=%d", eager));
     xbar_eager = eager != 0;
@@ -2375,7 +2458,6 @@ module fennec_l2s_tb;
     ring_expect = '0;
     ctrl_model = CONTROL_DEFAULT;
 
-    configure();
     resp_pool_free = pool_size;
     pool_debt = 0;
     req_queue.delete();
@@ -2421,25 +2503,31 @@ module fennec_l2s_tb;
 
     // a falling edge even from a random start, so the synchronizers clear at once
     #0.1;
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
-
-    // power-on reset of both domains, released apart
-    ring_wait(3);
-    #3.1;
-    rst_ring_n = 1'b1;
-    core_wait(11);
-    #(core_period * 0.3);
-    rst_core_n = 1'b1;
-    wait_core_ready("power-on reset");
+    reset_both("power-on reset");
 
     case (test_name)
-      "basic": test_basic();
+      "basic": begin
+        test_basic();
+        next_sequence("interleave");
+        test_interleave();
+      end
       "hazard": test_hazard();
       "order": test_order();
-      "locked": test_locked();
-      "core_reset": test_core_reset();
-      "ring": test_ring();
+      "locked": begin
+        test_locked();
+        next_sequence("in_order");
+        test_in_order();
+      end
+      "core_reset": begin
+        test_core_reset();
+        next_sequence("reset_skew");
+        test_reset_skew();
+      end
+      "ring": begin
+        test_ring();
+        next_sequence("clear");
+        test_clear();
+      end
       "stray_fill": test_stray_fill();
       "latency": test_latency();
       "workload": test_workload();

@@ -309,7 +309,8 @@ from the first request on the port.
        then the ring sets the in-order bit. The replay is held back by the
        older read, which waits for the lock that only the replay clears, and
        the bank stops.
-     - ``+test=in_order``
+     - ``+test=locked``, in its second sequence (also ``+test=in_order``
+       alone)
    * - stray fill
      - In the first version of the message model a stray fill waited in the
        fill register while an entry with its id missed. The entry then took

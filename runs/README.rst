@@ -5,7 +5,7 @@ Every layout run of the full design, with the stage it reached. Slacks are in ps
 and at SS and FF for hold, on the flow's own extraction unless the run is a sign-off run. TNS is the total
 negative setup slack. Overflow counts gcell edges short of real tracks after global routing, and DRC counts the
 router's markers. Cells are placed cells without fill, decap and taps. The core is 339.66 x 212.22 um in every
-run (72,083 um2).
+run up to signoff-3 (72,083 um2), and 340.04 x 212.49 um (72,255 um2) from route-7, whose RTL is larger.
 
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 run        commit   stage reached   clk_core setup  TNS     hold SS / FF   overflow  DRC  cells   utilization
@@ -22,6 +22,8 @@ route-6    b65ffa4  GDS             +74.7           0       +25.2 / +10.1  0    
 signoff-2  b65ffa4  whole sign-off  +69.6           0       +23.1 / +7.5             0    48,167  53.2%
 power-ss   b5ee6b2  power and IR                                                          48,167
 signoff-3  7940770  make signoff    +69.6           0       +23.1 / +7.5             0    48,167  53.2%
+route-7    f77b7b9  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
+signoff-4  d37816a  whole sign-off  +94.0           0       +31.1 / +9.0             0    50,447  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -34,6 +36,10 @@ drop again at SS (1.69% on VDD). Signoff-3 is ``make signoff`` in a fresh clone 
 layout rebuilt from synthesis, the whole sign-off with power and IR drop at SS, and the project's own checks.
 It gave SIGNOFF PASS with all 17 recorded figures within 2% of runs/signoff.csv, and every own check passed.
 Signoff-1 is the whole sign-off command on route-5's database, recorded in `First sign-off`_.
+Route-7 is ``make layout`` on the RTL of the second review's fixes (commit f77b7b9), and signoff-4 is the whole
+sign-off command on it with ``--record``, run at commit d37816a (the same RTL and flow, with the bench's new
+sequences), SIGNOFF PASS with 28 checks passed. Both are recorded in `Second
+review cases`_.
 
 Records
 -------
@@ -45,6 +51,9 @@ Records
 - Bench, mutants and coverage (bench_mutants.rst): the mutant survivors and the tests added for them.
 - Clock trunk (clock_trunk.rst): a scripted trunk for clk_core, tried and not kept.
 - Static IR drop (ir_drop.rst): the register files' own straps and a finer mesh.
+- Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
+  signoff-4.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
+.. _Second review cases: review_cases.rst

@@ -5,13 +5,16 @@ The sign-off command's function checks were run on the RTL with ``signoff run si
 bench,coverage,mutants -j 4``. The first run (tb-1) had the eleven runs of the bench passing, every line and
 branch covered, and 22 of 30 mutants over all modules caught, under the bar of 26. The bench was then given a
 better test for each survivor that an input can reach, and the second run (tb-2, bench of commit 9d57989) met
-both bars.
+both bars. The third run (tb-3, signoff-4 at commit d37816a, with f77b7b9's RTL) followed the second
+review's RTL fixes and bench sequences: the same five mutants survived, and every new line and branch is
+covered.
 
 =====================  ===================  ==========  ===========  ============
 run                    mutants, all         control     lines        branches
 =====================  ===================  ==========  ===========  ============
 tb-1                   22 of 30             19 of 20    621 of 621   203 of 203
 tb-2                   26 of 30             19 of 20    621 of 621   203 of 203
+tb-3                   26 of 30             19 of 20    636 of 636   208 of 208
 =====================  ===================  ==========  ===========  ============
 
 Tests added for the survivors of tb-1:

@@ -10,66 +10,70 @@ macros and about 50,000 placed cells.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
-The picture is the routed layout of run route-6 (commit b65ffa4), made by `make doc/images/fennec_l2s.png`.
+The picture is the routed layout of run route-7 (commit f77b7b9), made by `make doc/images/fennec_l2s.png`.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run signoff-2 (`signoff run signoff/fennec_l2s.toml --record`)
-gave SIGNOFF PASS on the routed layout of route-6, built by `make layout` at commit b65ffa4, and the project's
-own checks passed on the same layout. `make signoff` in a fresh clone of commit 7940770 (signoff-3) rebuilt
-the layout from synthesis and gave SIGNOFF PASS again, with every recorded figure within 2% and every own
-check passing. Every figure below names its run; the runs are listed in
-[runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-2's recorded figures, with power and IR
-drop renewed by power-ss, which judged them at SS. Timing is at SS,
-0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted parasitics. The SRAM models have
-typical timing views only, so paths that touch a macro, the macro power and the IR drop are estimates.
+The design is signed off: the whole sign-off run signoff-4 (`signoff run signoff/fennec_l2s.toml --record`)
+gave SIGNOFF PASS on the routed layout of route-7, built by `make layout` at commit f77b7b9 (the RTL of the
+second review's fixes), and the project's own checks passed on the same layout. Every figure below names its
+run; the runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's
+recorded figures. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted
+parasitics, and power and IR drop are judged at SS. The SRAM models have typical timing views only, so paths
+that touch a macro, the macro power and the IR drop are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +69.6 ps | signoff-2 |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +7.5 ps (FF) | signoff-2 |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | signoff-2 |
-| scan shift | 10 ns on both clocks | setup slack +745 ps, hold +7.5 ps | signoff-2 |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 18 ps | signoff-2 |
-| memory-side ports | 500 ps | met | signoff-2 |
-| ring ports | 5 ns | met | signoff-2 |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | signoff-2 |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 39 ps, slew 34 ps at TT, latency 234 ps | signoff-2 |
-| outline | rectangle 1.6:1, 52% starting utilization | core 339.66 x 212.22 um (1.60), die 343.98 x 216.54 um, 53.2% routed | signoff-2 |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order | route-6, floorplan check |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7, 0 router markers, 0 DRC violations | signoff-2 |
-| SLVT share | at most 25% of cells | 0% | route-6, cell check |
-| static IR drop | at most 2% per rail, at SS | 1.69% VDD, 1.58% VSS at SS (1.37% and 1.28% at TT) | power-ss (signoff-2 at TT) |
-| placed cells | about 50,000 | 48,167 (4,190 hold cells) | signoff-2, route-6 |
-| SRAM macros | 20 | 20 | signoff-2 |
-| hit latency | at most 12 cycles | 9 cycles | signoff-2, bench run test=latency |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 | signoff-2, bench run test=workload |
-| power | not bounded | 147.0 mW at TT, 131.1 mW of it in the macros (143.8 mW at SS) | signoff-2, power-ss |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +94.0 ps | signoff-4 |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +9.0 ps (FF) | signoff-4 |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | signoff-4 |
+| scan shift | 10 ns on both clocks | setup slack +842 ps, hold +9.0 ps | signoff-4 |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 21 ps | signoff-4 |
+| memory-side ports | 500 ps | met | signoff-4 |
+| ring ports | 5 ns | met | signoff-4 |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | signoff-4 |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 35 ps, slew 34 ps at TT, latency 252 ps at SS | signoff-4 |
+| outline | rectangle 1.6:1, 52% starting utilization | core 340.04 x 212.49 um (1.60), die 344.36 x 216.81 um, 53.4% routed | signoff-4 |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order | route-7, floorplan check |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7, 0 router markers, 0 DRC violations | signoff-4 |
+| SLVT share | at most 25% of cells | 0% | route-7, cell check |
+| static IR drop | at most 2% per rail, at SS | 1.64% VDD, 1.56% VSS | signoff-4 |
+| placed cells | about 50,000 | 50,447 (5,735 hold cells) | signoff-4, route-7 |
+| SRAM macros | 20 | 20 | signoff-4 |
+| hit latency | at most 12 cycles | 9 cycles | signoff-4, bench run test=latency |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 | signoff-4, bench run test=workload |
+| power | not bounded | 143.9 mW at SS, 131.1 mW of it in the macros | signoff-4 |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
 
 ## Status
 
-The RTL is frozen at commit 40fea36, its last change. From that commit on, an RTL change needs a reason from
-a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 40fea36. A second review of the plan found four cases (DR-11 to DR-14), and two
+of them hung a bank or lost a counter clear in the bench, so commit f77b7b9 changed the RTL for them
+([runs/review_cases.rst](runs/review_cases.rst)). The RTL is frozen again at f77b7b9. From that commit on, an
+RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Closed:
 
 - The RTL of every unit at full size, with the 20 macros behind wrappers and the project's own macro models.
 - The specification, the interface and integration documents, and the design review table.
 - The protocol models (`make model`) and the Python reference model with its throughput table.
-- The bench: eleven runs pass in the simulator and in Verilator, mutants 26 of 30 and 19 of 20, and 100% of
-  lines and branches ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+- The bench: eleven runs pass in Verilator (signoff-4), mutants 26 of 30 and 19 of 20, and 100% of lines and
+  branches ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+- The second review's cases: slice-local addresses and the first response credit after a reset settled in the
+  interface, in-order issue that never holds a replay and counter clear as a command fixed in the RTL, each
+  with its bench sequence, and in-order issue in the pipeline model
+  ([runs/review_cases.rst](runs/review_cases.rst)).
 - The flow from RTL to GDS: scan swap and 16 chains, clock trees, hold repair at SS and FF, routing on M2 to
   M7, fill and decap, the GDS stream and the hand-off views (`make handoff`).
-- The whole sign-off in both modes at SS, TT and FF (signoff-2, SIGNOFF PASS), and the project's own checks on
-  the routed layout: floorplan and pin targets, cell count and SLVT share, scan shift through all 16 chains of
-  the final netlist, and the four-state check of the RTL.
+- The whole sign-off in both modes at SS, TT and FF (signoff-4, SIGNOFF PASS), and the project's own checks on
+  the routed layout of route-7: floorplan and pin targets, cell count and SLVT share, scan shift through all 16
+  chains of the final netlist, and the four-state check of the RTL.
 - The queue depth, set at 8 by the first synthesis and the first routed count
   ([runs/sizing.rst](runs/sizing.rst)).
 - Static IR drop, brought from 4.1% to 1.37% at TT and 1.69% at SS by the register files' own straps and a
-  finer mesh ([runs/ir_drop.rst](runs/ir_drop.rst)).
+  finer mesh ([runs/ir_drop.rst](runs/ir_drop.rst)), 1.64% at SS on route-7.
 
 Open:
 
@@ -77,8 +81,11 @@ Open:
 - The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk down the
   centre was built as the plan describes and needed 2,479 more hold cells for no gain in slack, so it was not
   kept ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
-- Fast-corner hold slack is +7.5 ps, a thin margin, and the mutant bar over all modules is met with one
+- Fast-corner hold slack is +9.0 ps, a thin margin, and the mutant bar over all modules is met with one
   mutant to spare.
+- Not checked for the second review's cases: a clear pending across a reset, in-order issue cleared in traffic
+  in the pipeline model (the bench does it), and the clear sequence at clock periods other than 1,250 ps
+  ([runs/review_cases.rst](runs/review_cases.rst)).
 - The SRAM timing and power views are typical only, as the kit ships them.
 
 ## Building

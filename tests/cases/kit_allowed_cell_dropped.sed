@@ -1,0 +1,1 @@
+/^  cell (INVx1_ASAP7_75t_R) {/,/^  }$/d

@@ -1,0 +1,1 @@
+/^OAI21xp33_ASAP7_75t_SL /d

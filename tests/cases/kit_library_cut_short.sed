@@ -1,0 +1,1 @@
+/^  cell (DFFHQNx2_ASAP7_75t_R) {/,$d

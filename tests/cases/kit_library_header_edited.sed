@@ -1,0 +1,1 @@
+s/^  nom_voltage : 0.77;/  nom_voltage : 0.7;/

@@ -11,7 +11,10 @@ grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 endef
 
 # layout stages: laypnr runs the flow's OpenROAD scripts
-LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC)
+# The layout scripts source the hooks below for the steps that use laypnr's own commands.
+LAYOUT_HOOKS = tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
+LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) \
+  ROUTED_REPAIR_TCL=tools/hooks/routed_repair.tcl WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl
 
 define run_floorplan
 $(LAYOUT_ENV) laypnr -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)

@@ -35,8 +35,8 @@ $(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl tools/tools.mk
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk
 $(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk
-$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk
-$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk
+$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS)
+$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/stream.py
 $(BUILD)/equivalence.stamp: $(NETLIST) $(RTL_FILES) tools/tools.mk
 $(BUILD)/layout_equivalence.stamp: $(NETLIST) $(BUILD)/final.def tools/tools.mk

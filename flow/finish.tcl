@@ -19,7 +19,7 @@ global_connect
 
 # checks on the routed layout
 check_placement -verbose
-set opens [check_wiring]
+source $::env(WIRING_CHECK_TCL)
 set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt -verbose 1
 set report [open $build_dir/final_drc.rpt]

@@ -20,11 +20,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Fast-corner hold moves by a few ps from global routes to extraction, so the routed design is repaired again on its own parasitics.
 # Only the ends under the margin get cells. Unasked, the repair also padded the ends near it: 1,411 cells for one end 0.1 ps short.
-unset_dont_use $hold_delay_cells
-repair_routed_timing -hold_margin $routed_hold_margin -setup_margin 0 -hold_args {-hold_missed_only} \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-set_dont_use $hold_delay_cells
+set rc_rules $platform/rcx_patterns.rules
+source $::env(ROUTED_REPAIR_TCL)
 check_antennas -report_file $build_dir/route_antennas.rpt
 detailed_route -check_only -output_drc $build_dir/route_drc.rpt -verbose 1
 set report [open $build_dir/route_drc.rpt]

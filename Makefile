@@ -9,6 +9,8 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/ci.mk
 include model/murphi/model.mk
+include mk/kit.mk
+include mk/eco.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 
@@ -66,14 +68,19 @@ $(BUILD)/final.def: $(BUILD)/finish.stamp
 	$(call run_picture,$(BUILD)/final.def,$(BUILD)/final.png)
 
 # the macros have no layout in the kit, so they stay empty boxes of their own name
+# $(1) DEF, $(2) GDS
 PYTHON_EXE ?= python3
+define run_stream
+$(PYTHON_EXE) flow/stream.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef fakeregfile_64x64.lef)) \
+  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds)) \
+  --allow-empty '^fake(ram|regfile)' --out $(2) > $(2:.gds=.stream.log) 2>&1 || (tail -20 $(2:.gds=.stream.log); exit 1)
+grep '^stream:' $(2:.gds=.stream.log)
+endef
+
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
-	$(PYTHON_EXE) flow/stream.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) \
-	  $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef fakeregfile_64x64.lef)) \
-	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds)) \
-	  --allow-empty '^fake(ram|regfile)' --out $@ > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
-	grep '^stream:' $(BUILD)/stream.log
+	$(call run_stream,$(BUILD)/final.def,$@)
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence.stamp
 	$(call run_equivalence,$(NETLIST),$(BUILD)/equivalence)

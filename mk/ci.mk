@@ -1,7 +1,7 @@
 CI := build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit
 
 # each step records its own verdict, so that one failure does not hide the others
 ci:
@@ -12,6 +12,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-equivalence && touch $(CI)/equivalence.passed || touch $(CI)/equivalence.failed
 	-@$(MAKE) --no-print-directory ci-early && touch $(CI)/early.passed || touch $(CI)/early.failed
 	-@$(MAKE) --no-print-directory ci-floorplan && touch $(CI)/floorplan.passed || touch $(CI)/floorplan.failed
+	-@$(MAKE) --no-print-directory ci-kit && touch $(CI)/kit.passed || touch $(CI)/kit.failed
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -36,6 +37,9 @@ ci-early: $(BUILD)/placed.odb
 
 # floorplan and scan targets, and the check's own bad inputs
 ci-floorplan: check-floorplan check-cells
+
+# the late kit, built from the installed one and compared with it
+ci-kit: check-kit
 
 # the whole sign-off: layout from a clean checkout, the sign-off command and the project's own checks
 SIGNOFF_CORES ?= 10

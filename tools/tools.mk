@@ -1,5 +1,5 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 6
+THREADS ?= 8
 
 export PLATFORM_DIR THREADS
 

@@ -4,22 +4,9 @@ source [file dirname [info script]]/../flow/report.tcl
 set kit_dir $::env(KIT_DIR)
 set start_db $::env(ECO_START)
 
-# the late kit's standard-cell Liberty in place of the installed files of the same name; the macros keep theirs
-proc kit_files {files} {
-    global kit_dir
-    set result {}
-    foreach file $files {
-        set name [file tail $file]
-        if {[string match asap7sc7p5t_* $name]} {
-            set file $kit_dir/lib/NLDM/$name
-            if {![file exists $file]} { error "the late kit has no $file" }
-        }
-        lappend result $file
-    }
-    return $result
-}
-set liberty_files [kit_files $liberty_files]
-set fast_liberty_files [kit_files $fast_liberty_files]
+source [file dirname [info script]]/kit_liberty.tcl
+set liberty_files [kit_files $liberty_files $kit_dir]
+set fast_liberty_files [kit_files $fast_liberty_files $kit_dir]
 
 set file [open $kit_dir/dont_use.txt]
 set banned [lsort -unique [split [string trim [read $file]] "\n"]]

@@ -5,9 +5,19 @@ set corner $::env(CORNER)
 set out $build_dir/handoff
 file mkdir $out
 
+# the routed layout, or the ECO's with the late kit's Liberty
+set layout final
+if {[info exists ::env(LAYOUT_NAME)]} { set layout $::env(LAYOUT_NAME) }
+set corner_liberty {}
+foreach liberty $liberty_files { lappend corner_liberty [string map [list _SS_ _${corner}_] $liberty] }
+if {[info exists ::env(KIT_DIR)]} {
+    source [file dirname [info script]]/../eco/kit_liberty.tcl
+    set corner_liberty [kit_files $corner_liberty $::env(KIT_DIR)]
+}
+
 foreach lef $lef_files { read_lef $lef }
-foreach liberty $liberty_files { read_liberty [string map [list _SS_ _${corner}_] $liberty] }
-read_db $build_dir/final.odb
+foreach liberty $corner_liberty { read_liberty $liberty }
+read_db $build_dir/$layout.odb
 set ::clock_tree_built 1
 
 # layout views and the resolved constraints, in a session of their own
@@ -32,6 +42,6 @@ puts $target $text
 close $target
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/$layout.spef
 write_timing_model -library_name fennec_l2s_[string tolower $corner] $out/fennec_l2s_[string tolower $corner].lib
 puts "handoff $corner written"

@@ -142,40 +142,43 @@ once and does not write it back to 0.
 Hand-off views
 ==============
 
-The views are built by the top-level Makefile. The layout is not signed off
-yet, and the routed layouts still have four spacing markers between the
-stacked register-file macros (First routed layouts, section Open items).
+The block is handed over as the ECO's layout on the late kit (Fennec-L2S
+specification, section Late kit and ECO), which has signed off with the
+ECO's own sign-off configuration. ``make eco-handoff`` writes its views to
+``build/eco/handoff``, and ``make handoff`` writes the same views of the
+layout before the ECO to ``build/flow/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 14 86
 
    * - view
-     - target
      - file
    * - GDS
-     - ``make gds``
-     - ``build/flow/final.gds``. The SRAM and register-file macros are empty
-       cells of their own name, because the kit has no layout for them, and
-       must be filled in at the chip's GDS merge
+     - ``eco.gds``. The SRAM and register-file macros are empty cells of
+       their own name, because the kit has no layout for them, and must be
+       filled in at the chip's GDS merge
    * - netlist
-     - ``make layout``
-     - ``build/flow/final.v``, the routed netlist with scan chains and clock
-       tree. ``make synth`` gives the synthesized netlist
-       ``build/flow/synth/fennec_l2s.v``
-   * - SPEF
-     - ``make layout``
-     - ``build/flow/final.spef``, from the layout flow's extraction with the
-       kit's rules
-   * - SDC
-     - none, source files
-     - ``constraints/fennec_l2s_func.sdc`` and
-       ``constraints/fennec_l2s_shift.sdc``. Both source the sign-off
-       installation's ``sdc.tcl`` for the clock reference of the port
-       delays, so they do not yet stand alone
+     - ``fennec_l2s.v``, the routed netlist with scan chains and clock tree
    * - LEF
-     - none yet
-     - will come
+     - ``fennec_l2s.lef``, the abstract with pins on M4 and M5 and the
+       supply straps on M9
    * - Liberty
-     - none yet
-     - will come
+     - ``fennec_l2s_ss.lib``, ``fennec_l2s_tt.lib`` and ``fennec_l2s_ff.lib``,
+       timing models written one corner a session, from constraints without
+       the port drivers (``model_ss.sdc`` and so on), so that the chip's own
+       drivers are not counted twice
+   * - SPEF
+     - ``eco.spef``, extracted with the late kit's rules
+   * - SDC
+     - ``fennec_l2s_func.sdc``, the functional constraints as resolved on
+       the layout. The source files ``constraints/fennec_l2s_func.sdc`` and
+       ``constraints/fennec_l2s_shift.sdc`` source the sign-off
+       installation's ``sdc.tcl`` for the clock reference of the port delays,
+       so they do not stand alone
+   * - kit update
+     - ``eco/kit/update_kit.py`` and ``eco/kit/check_kit.py``, which build
+       the late kit from the installed one and check it
+   * - ECO sign-off
+     - ``signoff/fennec_l2s_eco.toml`` with ``fennec_l2s.common.toml`` and
+       the limits ``fennec_l2s.limits.toml``

@@ -818,6 +818,47 @@ The reference model gives 0.9993 at that depth (Reference model, Throughput
 model), and the testbench's workload run measures it on the RTL.
 
 
+Late kit and ECO
+================
+
+After sign-off the routed database is frozen, and the kit's late release is
+built from the installed one by ``eco/kit/update_kit.py`` (``make kit``,
+under ``build/kit``). The release removes from every standard-cell Liberty
+file, at SS, TT and FF and in the R, L and SL flavours, the cells that it
+bans:
+
+* every flop and latch of the SL flavour, which includes its scan flops and
+  integrated clock gates (42 cells)
+* the smallest drive of each AOI and OAI function in every flavour, and the
+  only drive of a function that has one (28 cells a flavour)
+
+It multiplies the wire capacitance of M1 to M4 by 1.10 and of M5 to M7 by
+1.06, in the layer RC (``setRC.tcl``) and in the coupling and fringe columns
+of the extraction rules (``rcx_patterns.rules``). Resistance, vias, M8 and M9
+and the cells' layouts are unchanged. ``eco/kit/check_kit.py`` (``make
+check-kit``) compares the release with the installed kit and fails on any
+other difference.
+
+The ECO (``make eco``, under ``build/eco``) reads the frozen database with
+the late kit. It gives each banned instance the smallest allowed cell of its
+function and flavour, or the same cell in the L flavour for an SL flop, and
+stops if a function has no allowed cell. It then extracts the layout with the
+new rules and times it at SS and FF. Only a swap or a slack under the routed
+margins (0 ps setup, 10 ps hold at FF) opens the layout: the fill is removed,
+every other cell is locked, the swapped cells are legalized, the routed
+repair adds what timing needs with the banned cells set not to use, and the
+fill goes back. The ECO writes its database, DEF, netlist, SPEF and GDS, and
+lists every instance that it added, resized, moved or removed
+(``eco_changes.rpt``) with their count.
+
+The ECO is signed off by ``signoff/fennec_l2s_eco.toml`` (``make
+eco-signoff``), with the late kit's Liberty and extraction rules at every
+corner and the same limits as the layout. Its frozen table holds the ports,
+pins, pin order, outline, logic, placement and clock tree to the signed-off
+layout, so the macros and pins cannot move. ``eco/check_banned.py`` (``make
+check-eco``) counts banned instances in the ECO's netlist and DEF.
+
+
 Protocol model check
 ====================
 

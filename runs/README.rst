@@ -24,6 +24,8 @@ power-ss   b5ee6b2  power and IR                                                
 signoff-3  7940770  make signoff    +69.6           0       +23.1 / +7.5             0    48,167  53.2%
 route-7    f77b7b9  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
 signoff-4  d37816a  whole sign-off  +94.0           0       +31.1 / +9.0             0    50,447  53.4%
+eco-1      8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
+eco-so-1   8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -41,6 +43,11 @@ sign-off command on it with ``--record``, run at commit d37816a (the same RTL an
 sequences), SIGNOFF PASS with 28 checks passed. Both are recorded in `Second
 review cases`_.
 
+Eco-1 is ``make eco`` on route-7 with the late kit, and eco-so-1 is the ECO's
+sign-off on the late kit. Both are recorded in `Late kit and ECO`_. Eco-1 changed no instance, and eco-so-1
+passed every check but the frozen one, which cannot compare a layout with an equal start and is held open
+with a ``tool:`` reason.
+
 Records
 -------
 
@@ -53,7 +60,9 @@ Records
 - Static IR drop (ir_drop.rst): the register files' own straps and a finer mesh.
 - Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
   signoff-4.
+- Late kit and ECO (eco.rst): the late kit, the ECO on route-7 and its sign-off.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
 .. _Second review cases: review_cases.rst
+.. _Late kit and ECO: eco.rst

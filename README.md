@@ -47,6 +47,28 @@ that touch a macro, the macro power and the IR drop are estimates.
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
 
+## Late kit and ECO
+
+The late kit is built from the installed one by `make kit` ([runs/eco.rst](runs/eco.rst)): it bans 126 cells
+(every SLVT flop and latch, and the smallest drive of each AOI and OAI function) and raises wire capacitance by
+10% on M1 to M4 and 6% on M5 to M7 in the layer RC and the extraction rules. The ECO (`make eco`) works on the
+frozen routed database of route-7. Run eco-1 found no banned instance and every slack above the routed margins
+at the new capacitance, so it changed no instance, and the ECO's sign-off on the late kit (eco-so-1, `signoff
+run signoff/fennec_l2s_eco.toml`) passed every check that judges the layout. Its frozen check cannot compare a
+layout that equals its start and stops with an error, so signoff/pending holds it open with a `tool:` reason,
+and `make check-eco` stands in (outline, pins and macros as frozen, no banned instance). The ECO's verdict is
+therefore SIGNOFF OPEN, not PASS.
+
+| target at the new capacitance | specification | result | run |
+|---|---|---|---|
+| banned instances | none | 0 of 126 banned cells | eco-1, check-eco |
+| core clock | 1,250 ps, setup uncertainty 38 ps | setup slack +84.4 ps | eco-so-1 |
+| hold | uncertainty 10 ps | hold slack +9.1 ps (FF) | eco-so-1 |
+| static IR drop | at most 2% per rail | 1.64% VDD, 1.56% VSS | eco-so-1 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | eco-so-1 |
+| macros, pins, outline | unmoved | unmoved: the ECO's DEF equals route-7's | eco-1, check-eco |
+| instances changed | reported | 0 | eco-1 |
+
 ## Status
 
 The RTL was frozen at commit 40fea36. A second review of the plan found four cases (DR-11 to DR-14), and two
@@ -75,9 +97,14 @@ Closed:
 - Static IR drop, brought from 4.1% to 1.37% at TT and 1.69% at SS by the register files' own straps and a
   finer mesh ([runs/ir_drop.rst](runs/ir_drop.rst)), 1.64% at SS on route-7.
 
+- The late kit, built by script and checked against the installed kit, and the ECO as a scripted stage on the
+  frozen routed database with its own sign-off configuration ([runs/eco.rst](runs/eco.rst)).
+
 Open:
 
-- The late kit update and its ECO are not started.
+- The ECO's sign-off is SIGNOFF OPEN: its frozen check stops on a layout equal to its start (eco-1 changed
+  nothing), held open in signoff/pending with a `tool:` reason, with `make check-eco` standing in. The ECO's
+  swap and repair steps did not run on this layout, which needed neither.
 - The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk down the
   centre was built as the plan describes and needed 2,479 more hold cells for no gain in slack, so it was not
   kept ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
@@ -92,10 +119,14 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off and the floorplan and scan checks |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, and the late kit's check |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
 | `make signoff` | the layout, then the whole sign-off run and the project's own checks |
 | `make handoff` | the hand-off views under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved constraints |
+| `make kit` | the late kit under `build/kit`, built from the installed one; `make check-kit` compares the two |
+| `make eco` | the ECO on the frozen routed database with the late kit, under `build/eco` |
+| `make eco-signoff` | the ECO, the ECO's sign-off on the late kit and its own checks (`make check-eco`) |
+| `make eco-handoff` | the hand-off views of the ECO's layout under `build/eco/handoff`, with Liberty on the late kit |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make checks` | the floorplan, cell, scan-shift and four-state checks |
 

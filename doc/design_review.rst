@@ -121,7 +121,7 @@ whose results are listed in Protocol models.
      - The crossbar sends its first response credit only after it has seen
        the first request credit, which follows the 64-cycle tag sweep, and
        its port leaves reset within 64 cycles of the slice. The integration
-       notes asked for this already; the interface now states it too.
+       notes asked for this already, and the interface now states it too.
      - bench run test=core_reset
    * - DR-12
      - A crossbar that forwards the chip's address unchanged, with 24 slices
@@ -139,8 +139,8 @@ whose results are listed in Protocol models.
        behind the older one, only that replay clears the lock, and the bank
        hangs. The plan allowed the bit to change only while idle.
      - serious
-     - In-order issue holds back only entries that have not been issued yet;
-       a replay is never held back. The bit may change at any time.
+     - In-order issue holds back only entries that have not been issued yet,
+       and never a replay. The bit may change at any time.
      - bench run test=locked
    * - DR-14
      - Counter clear is written 1 and then 0 in the next ring cycle. The copy

@@ -17,7 +17,7 @@ The picture is the routed layout of run route-7 (commit f77b7b9), made by `make 
 The design is signed off: the whole sign-off run signoff-4 (`signoff run signoff/fennec_l2s.toml --record`)
 gave SIGNOFF PASS on the routed layout of route-7, built by `make layout` at commit f77b7b9 (the RTL of the
 second review's fixes), and the project's own checks passed on the same layout. Every figure below names its
-run; the runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's
+run. The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's
 recorded figures. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted
 parasitics, and power and IR drop are judged at SS. The SRAM models have typical timing views only, so paths
 that touch a macro, the macro power and the IR drop are estimates.
@@ -123,7 +123,7 @@ Open:
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
 | `make signoff` | the layout, then the whole sign-off run and the project's own checks |
 | `make handoff` | the hand-off views under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved constraints |
-| `make kit` | the late kit under `build/kit`, built from the installed one; `make check-kit` compares the two |
+| `make kit` | the late kit under `build/kit`, built from the installed one, which `make check-kit` compares it with |
 | `make eco` | the ECO on the frozen routed database with the late kit, under `build/eco` |
 | `make eco-signoff` | the ECO, the ECO's sign-off on the late kit and its own checks (`make check-eco`) |
 | `make eco-handoff` | the hand-off views of the ECO's layout under `build/eco/handoff`, with Liberty on the late kit |

@@ -12,9 +12,12 @@ endef
 
 # layout stages: laypnr runs the flow's OpenROAD scripts
 # The layout scripts source the hooks below for the steps that use laypnr's own commands.
-LAYOUT_HOOKS = tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
-LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) \
-  ROUTED_REPAIR_TCL=tools/hooks/routed_repair.tcl WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl
+LAYOUT_HOOKS = tools/hooks/design_repair.tcl tools/hooks/clock_tree.tcl tools/hooks/routed_repair.tcl \
+  tools/hooks/wiring_check.tcl tools/hooks/drc_check.tcl
+HOOK_ENV = DESIGN_REPAIR_TCL=tools/hooks/design_repair.tcl CLOCK_TREE_TCL=tools/hooks/clock_tree.tcl \
+  ROUTED_REPAIR_TCL=tools/hooks/routed_repair.tcl WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl \
+  DRC_CHECK_TCL=tools/hooks/drc_check.tcl
+LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) $(HOOK_ENV)
 
 define run_floorplan
 $(LAYOUT_ENV) laypnr -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)

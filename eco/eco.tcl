@@ -115,7 +115,8 @@ if {[llength $swapped] > 0 || $setup_worst < 0 || $hold_worst < $routed_hold_mar
 check_placement -verbose
 source $::env(WIRING_CHECK_TCL)
 set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
-detailed_route -check_only -output_drc $build_dir/eco_drc.rpt -verbose 1
+set drc_report $build_dir/eco_drc.rpt
+source $::env(DRC_CHECK_TCL)
 set report [open $build_dir/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+source $::env(CLOCK_TREE_TCL)
 
 # a clock of a few registers gets no tree, so its port gets a buffer of its own
 foreach port {clk_core clk_ring} {

@@ -21,7 +21,8 @@ global_connect
 check_placement -verbose
 source $::env(WIRING_CHECK_TCL)
 set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt -verbose 1
+set drc_report $build_dir/final_drc.rpt
+source $::env(DRC_CHECK_TCL)
 set report [open $build_dir/final_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report

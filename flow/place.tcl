@@ -15,7 +15,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # scan_en is held by case analysis, so its tree is built only on request
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+source $::env(DESIGN_REPAIR_TCL)
 detailed_placement
 
 repair_timing -setup

@@ -23,7 +23,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set rc_rules $platform/rcx_patterns.rules
 source $::env(ROUTED_REPAIR_TCL)
 check_antennas -report_file $build_dir/route_antennas.rpt
-detailed_route -check_only -output_drc $build_dir/route_drc.rpt -verbose 1
+set drc_report $build_dir/route_drc.rpt
+source $::env(DRC_CHECK_TCL)
 set report [open $build_dir/route_drc.rpt]
 puts "route markers [regexp -all -line {^violation type} [read $report]]"
 close $report

@@ -26,6 +26,7 @@ route-7    f77b7b9  GDS             +102.5          0       +31.4 / +10.2  0    
 signoff-4  d37816a  whole sign-off  +94.0           0       +31.1 / +9.0             0    50,447  53.4%
 route-8    dbebd64  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
 route-9    f191b93  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
+signoff-5  c2d5782  make signoff    +94.0           0       +31.1 / +9.0             0    50,447  53.4%
 eco-1      8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
 eco-so-1   8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
@@ -48,6 +49,10 @@ review cases`_.
 Route-8 and route-9 are ``make layout`` after the router's own commands and options moved from the layout
 scripts into hooks under tools/ (commits dbebd64 and f191b93). Both rebuilt route-7 byte for byte: the final
 DEF and netlist have the same MD5 sums (14b7784a for the DEF), so signoff-4 holds for them.
+
+Signoff-5 is ``make signoff`` in a fresh clone of commit c2d5782 with an empty home folder: the layout
+rebuilt from synthesis byte for byte (the same MD5 sum), the whole sign-off and the project's own checks. It
+gave SIGNOFF PASS, 29 passed, with all 17 recorded figures matched, and every own check passed.
 
 Eco-1 is ``make eco`` on route-7 with the late kit, and eco-so-1 is the ECO's
 sign-off on the late kit. Both are recorded in `Late kit and ECO`_. Eco-1 changed no instance, and eco-so-1

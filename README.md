@@ -14,11 +14,14 @@ The picture is the routed layout of run route-7 (commit f77b7b9), made by `make 
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run signoff-4 (`signoff run signoff/fennec_l2s.toml --record`)
-gave SIGNOFF PASS on the routed layout of route-7, built by `make layout` at commit f77b7b9 (the RTL of the
-second review's fixes), and the project's own checks passed on the same layout. Every figure below names its
-run. The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's
-recorded figures. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted
+The design is signed off: the whole sign-off run signoff-4 (`signoff run signoff/fennec_l2s.toml --record`) gave
+SIGNOFF PASS on the routed layout of route-7, built by `make layout` at commit f77b7b9 (the RTL of the second
+review's fixes), and the project's own checks passed on the same layout. Every figure below names its run. The
+runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's recorded figures.
+`make signoff` in a fresh clone of commit c2d5782 (signoff-5) rebuilt the layout byte for byte from synthesis
+and gave SIGNOFF PASS again, with all 17 recorded figures matched and every own check passing, and route-9
+(`make layout` at f191b93, after the router's own commands and options moved into hooks under tools/) rebuilt it
+byte for byte too. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted
 parasitics, and power and IR drop are judged at SS. The SRAM models have typical timing views only, so paths
 that touch a macro, the macro power and the IR drop are estimates.
 

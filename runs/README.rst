@@ -29,6 +29,7 @@ route-9    f191b93  GDS             +102.5          0       +31.4 / +10.2  0    
 signoff-5  c2d5782  make signoff    +94.0           0       +31.1 / +9.0             0    50,447  53.4%
 eco-1      8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
 eco-so-1   8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
+eco-so-2   c2d5782  make eco-sign.  +84.4           0       +33.7 / +9.1             0    50,447  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -57,7 +58,9 @@ gave SIGNOFF PASS, 29 passed, with all 17 recorded figures matched, and every ow
 Eco-1 is ``make eco`` on route-7 with the late kit, and eco-so-1 is the ECO's
 sign-off on the late kit. Both are recorded in `Late kit and ECO`_. Eco-1 changed no instance, and eco-so-1
 passed every check but the frozen one, which cannot compare a layout with an equal start and is held open
-with a ``tool:`` reason.
+with a ``tool:`` reason. Eco-so-2 is ``make eco-signoff`` in the fresh clone of signoff-5: the late kit, the ECO
+and its sign-off, SIGNOFF OPEN with 29 passed, all 17 recorded figures matched and only the frozen check open,
+then ``make check-eco`` (PASS).
 
 Records
 -------

@@ -59,6 +59,11 @@ The higher capacitance costs 9.6 ps of setup slack on the worst path and leaves 
 slower wires delay the data and the clock alike. The setup slack of the frozen layout covers the added
 capacitance, as the plan asks, so the ECO has nothing to repair.
 
+Eco-so-2 repeated the whole chain in a fresh clone of commit c2d5782 (``make eco-signoff`` after ``make
+signoff``): the kit check passed, the ECO again changed nothing, and the sign-off gave SIGNOFF OPEN with 29
+checks passed, all 17 recorded figures matched, and only the frozen check open on its ``tool:`` row. ``make
+check-eco`` passed.
+
 Not checked: the ECO's swap of a banned cell and its repair branch did not run on this layout, since it had
 neither a banned cell nor a slack under the margins. The swap's choice of cell is written for ASAP7's names and
 stops on a function with no allowed cell.

@@ -60,7 +60,9 @@ at the new capacitance, so it changed no instance, and the ECO's sign-off on the
 run signoff/fennec_l2s_eco.toml`) passed every check that judges the layout. Its frozen check cannot compare a
 layout that equals its start and stops with an error, so signoff/pending holds it open with a `tool:` reason,
 and `make check-eco` stands in (outline, pins and macros as frozen, no banned instance). The ECO's verdict is
-therefore SIGNOFF OPEN, not PASS.
+therefore SIGNOFF OPEN, not PASS: `make eco-signoff` in the fresh clone of c2d5782 (eco-so-2) gave SIGNOFF
+OPEN with 29 checks passed, all 17 recorded figures matched and only the frozen check open, and `make check-eco`
+passed.
 
 | target at the new capacitance | specification | result | run |
 |---|---|---|---|

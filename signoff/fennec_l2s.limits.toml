@@ -100,3 +100,8 @@ min = 0.9
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 1.6:1 at 52% starting utilization gave a die of 74,660 um2
+[[goal]]
+figure = "die_area_um2"
+max = 75500

@@ -20,7 +20,14 @@ foreach liberty $corner_liberty { read_liberty $liberty }
 read_db $build_dir/$layout.odb
 set ::clock_tree_built 1
 
-# layout views and the resolved constraints, in a session of their own
+# the shift mode's constraints as resolved on the layout, in a session of their own
+if {[info exists ::env(SHIFT_SDC)]} {
+    read_sdc $::env(SHIFT_SDC)
+    write_sdc $out/fennec_l2s_shift.sdc
+    exit
+}
+
+# layout views and the functional constraints, in a session of their own
 if {[info exists ::env(VIEWS)]} {
     read_sdc $func_sdc
     write_abstract_lef $out/fennec_l2s.lef

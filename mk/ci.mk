@@ -41,11 +41,16 @@ ci-floorplan: check-floorplan check-cells
 # the late kit, built from the installed one and compared with it
 ci-kit: check-kit
 
-# the whole sign-off: layout from a clean checkout, the sign-off command and the project's own checks
+# the whole sign-off, every level from a clean checkout: the layout, its sign-off and the project's own checks,
+# then the late kit and its check, the ECO, the ECO's sign-off and its own check
+# Each step runs even when an earlier one fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
 .PHONY: signoff
-signoff: layout
+signoff:
 	status=0; \
+	$(MAKE) --no-print-directory layout || status=1; \
 	signoff run signoff/fennec_l2s.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

@@ -11,6 +11,7 @@ endef
 define run_eco_handoff
 rm -rf $(ECO)/handoff && mkdir -p $(ECO)/handoff
 $(ECO_ENV) LAYOUT_NAME=eco CORNER=SS VIEWS=1 laypnr -exit flow/handoff.tcl > $(ECO)/handoff/views.log 2>&1 || { tail -20 $(ECO)/handoff/views.log; exit 1; }
+$(ECO_ENV) LAYOUT_NAME=eco CORNER=SS SHIFT_SDC=$(SHIFT_SDC) laypnr -exit flow/handoff.tcl > $(ECO)/handoff/shift.log 2>&1 || { tail -20 $(ECO)/handoff/shift.log; exit 1; }
 for corner in SS TT FF; do \
   $(ECO_ENV) LAYOUT_NAME=eco CORNER=$$corner laypnr -exit flow/handoff.tcl > $(ECO)/handoff/$$corner.log 2>&1 || { tail -20 $(ECO)/handoff/$$corner.log; exit 1; }; \
 done

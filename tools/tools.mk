@@ -93,10 +93,11 @@ cd $$(realpath $(BUILD)/layout_equivalence) && eqcheck --config job.yaml > eqche
 grep Verdict $(BUILD)/layout_equivalence/eqcheck.log
 endef
 
-# hand-off views: laypnr writes the LEF, the constraints and one Liberty view a corner, each in a session of its own
+# hand-off views: laypnr writes the LEF, the constraints of each mode and one Liberty view a corner, each in a session of its own
 define run_handoff
 rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
 $(LAYOUT_ENV) CORNER=SS VIEWS=1 laypnr -exit flow/handoff.tcl > $(BUILD)/handoff/views.log 2>&1 || { tail -20 $(BUILD)/handoff/views.log; exit 1; }
+$(LAYOUT_ENV) CORNER=SS SHIFT_SDC=$(SHIFT_SDC) laypnr -exit flow/handoff.tcl > $(BUILD)/handoff/shift.log 2>&1 || { tail -20 $(BUILD)/handoff/shift.log; exit 1; }
 for corner in SS TT FF; do \
   $(LAYOUT_ENV) CORNER=$$corner laypnr -exit flow/handoff.tcl > $(BUILD)/handoff/$$corner.log 2>&1 || { tail -20 $(BUILD)/handoff/$$corner.log; exit 1; }; \
 done

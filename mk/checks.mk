@@ -12,7 +12,7 @@ export PLATFORM_DIR
 
 include tools/checks.mk
 
-.PHONY: checks check-floorplan check-cells scan-sim scan-sim-two-state xcheck check-cases
+.PHONY: checks check-floorplan check-cells scan-sim scan-sim-two-state xcheck check-cases hold-classes hold-classes-cases
 
 checks: check-floorplan check-cells scan-sim xcheck
 
@@ -26,6 +26,23 @@ check-cells:
 	@mkdir -p $(CHECKS)
 	@scripts/check_cells --def $(CHECK_DEF) > $(CHECKS)/cells.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/cells.txt; exit $$status
+
+# hold cells of the routed layout by the endpoint they protect, and the stage that placed them
+HOLD_BUILD ?= build/flow
+HOLD_CLASSES = scripts/hold_classes.py --def $(HOLD_BUILD)/final.def --netlist $(HOLD_BUILD)/final.v
+
+hold-classes:
+	@mkdir -p $(CHECKS)
+	@$(HOLD_CLASSES) --stage cts=$(HOLD_BUILD)/cts.def --stage groute=$(HOLD_BUILD)/grouted.def --report $(CHECKS)/hold_classes.txt
+
+hold-classes-cases:
+	@rm -rf $(CASES)/hold && mkdir -p $(CASES)/hold
+	@$(call edit,$(HOLD_BUILD)/final.v,tests/cases/hold_output_open.sed,$(CASES)/hold/output_open.v)
+	@$(call expect_failure,hold/output_open,scripts/hold_classes.py --def $(HOLD_BUILD)/final.def --netlist $(CASES)/hold/output_open.v,^hold classes: FAIL .*cannot be traced)
+	@$(call edit,$(HOLD_BUILD)/final.def,tests/cases/def_cut_short.sed,$(CASES)/hold/def_cut_short.def)
+	@$(call expect_failure,hold/def_cut_short,scripts/hold_classes.py --def $(CASES)/hold/def_cut_short.def --netlist $(HOLD_BUILD)/final.v,^hold classes: FAIL .*cut short)
+	@$(call expect_failure,hold/def_missing,scripts/hold_classes.py --def $(CASES)/hold/no_such.def --netlist $(HOLD_BUILD)/final.v,^hold classes: FAIL .*no such file)
+	@echo "hold-classes-cases: PASS (every bad input failed)"
 
 # cell models
 # The kit has Verilog models of its RVT cells only, so the LVT and SLVT models are copies with the suffix changed.

@@ -36,6 +36,26 @@ proc serpentine {flops band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Flops behind one clock gate stay together, in groups ordered by their mean height, each group in serpentine order.
+# A link between two gated branches, or between a gated and an ungated branch, often needed a hold cell after the tree.
+proc gate_order {flops band} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {clock members} $groups {
+        set sum 0
+        foreach flop $members { incr sum [lindex [centre_of $flop] 1] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend ordered {*}[serpentine [lindex $entry 1] $band]
+    }
+    return $ordered
+}
+
 proc first_stage {flop} { regexp {(^|[./])stage1(\[[0-9]+\])?(\$|$)} [$flop getName] }
 
 # flops by clock
@@ -59,9 +79,9 @@ set band [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $by_x] / $core_chains}]
     set last [expr {($chain + 1) * [llength $by_x] / $core_chains - 1}]
-    dict set chains $chain [serpentine [lrange $by_x $first $last] $band]
+    dict set chains $chain [gate_order [lrange $by_x $first $last] $band]
 }
-dict set chains $ring_chain [serpentine $ring_flops $band]
+dict set chains $ring_chain [gate_order $ring_flops $band]
 
 # A chain never ends on the first stage of a synchronizer, so such a flop is moved to the front.
 dict for {chain flops} $chains {

@@ -36,7 +36,7 @@ $(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk
+$(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/stream.py

@@ -16,7 +16,9 @@ foreach macro $macro_masters { lappend liberty_files $platform/lib/NLDM/$macro.l
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 foreach macro $macro_masters { lappend lef_files $platform/lef/$macro.lef }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
+# flops and latches without a scan twin, and the delay cells outside hold repair
+# The fractional drives that the platform bars are allowed, as in synthesis.
+set dont_use_cells {HB*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
 
 # floorplan
 set utilization 0.52
@@ -81,7 +83,7 @@ set macro_clock_levels 2
 set setup_margin 10
 # Placement estimates miss the routed clock by more than the hold margin, so hold gets its margin on global routes alone.
 set cts_hold_margin 0
-# The delay cells fall under the *xp* rule above; hold repair may use them, since a delay cell replaces several buffers at a macro input.
+# Hold repair alone may use the delay cells, since one replaces several buffers at a macro input.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
@@ -89,8 +91,9 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustment 0.25
 set route_threads 8
-set hold_margin 10
-set routed_hold_margin 10
+# Sign-off read fast-corner hold up to 2.9 ps below the flow's own figure, so the margins keep 13 ps.
+set hold_margin 13
+set routed_hold_margin 13
 # each threshold flavour has its own fillers, whose implant matches the cells beside them
 set fill_cells {}
 foreach vt {R L} {

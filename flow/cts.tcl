@@ -121,7 +121,8 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_design
+# scan_en is held by case analysis, and its tree is repaired again because this stage moves its loads
+source $::env(DESIGN_REPAIR_TCL)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -20,7 +20,8 @@ report_stage groute_first
 
 # repair on the global routes, which are then brought up to date
 global_route -start_incremental
-repair_design
+# scan_en is held by case analysis, and its tree is repaired again because this stage moves its loads
+source $::env(DESIGN_REPAIR_TCL)
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -90,6 +90,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustment 0.25
+set scan_slew_margin 20
 set route_threads 8
 # Sign-off read fast-corner hold up to 2.9 ps below the flow's own figure, so the margins keep 13 ps.
 set hold_margin 13

@@ -121,7 +121,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets
-# scan_en is held by case analysis, and its tree is repaired again because this stage moves its loads
+# scan_en is held by case analysis, so its tree is repaired only on request
 source $::env(DESIGN_REPAIR_TCL)
 detailed_placement
 estimate_parasitics -placement

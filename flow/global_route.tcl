@@ -20,8 +20,14 @@ report_stage groute_first
 
 # repair on the global routes, which are then brought up to date
 global_route -start_incremental
-# scan_en is held by case analysis, and its tree is repaired again because this stage moves its loads
 source $::env(DESIGN_REPAIR_TCL)
+
+# scan_en's tree, timed without its case analysis
+# The later repairs do not see the net while it is held constant, and its routed slews came out up to 11% over
+# the limit at SS once the chains followed the clock gates.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -14,6 +14,10 @@ DR-11 to DR-14 come from a second reading of the plan and the requirements
 after the first full layout. Each was run as a directed testbench case on the
 design as it then stood, before any fix.
 
+DR-15 to DR-19 come from a reading of the implementation after the first
+sign-off. They change the flow and its cell list, not the RTL, and each was
+shown by a layout or sign-off run before the fix.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -152,3 +156,45 @@ whose results are listed in Protocol models.
        carries it, a write of 0 does not cancel it, and the core clears the
        counters once for that copy. The bit reads as 0.
      - bench run test=ring
+   * - DR-15
+     - The synthesis script and the layout barred every fractional drive, the
+       installed platform's stock list, with no run of this block showing a
+       cost. The bar removed most complex AOI and OAI gates and the small
+       NAND, NOR and inverter drives.
+     - minor
+     - Fractional drives are allowed. Only flops and latches without a scan
+       twin stay barred, and delay cells are left to hold repair. Cell area
+       fell by 6% and setup slack rose by about 10 ps at the same power.
+     - route-11, signoff-6
+   * - DR-16
+     - The scan chains were stitched in serpentine order without regard to
+       clock gates. Of route-7's 5,735 hold cells, 3,293 were on scan
+       inputs, mostly on links between different gated branches.
+     - minor
+     - Each chain keeps the flops of one clock gate together, in serpentine
+       order inside each group.
+     - route-11, ``make hold-classes``
+   * - DR-17
+     - scan_en is held constant by case analysis, so its tree was repaired
+       only at placement and the flow's own limit reports were empty for it.
+       Once the chains followed the clock gates, sign-off found 57 pins of
+       the tree over the slew limit at SS.
+     - serious
+     - The tree is repaired again on the global routes with the case
+       analysis lifted and a 20% slew margin.
+     - signoff-6, check electrical
+   * - DR-18
+     - Sign-off read fast-corner hold up to 2.9 ps below the flow's own
+       figure, which took a layout repaired with a 10 ps margin to +7.5 ps
+       against the +9 ps of the signed-off layout.
+     - minor
+     - The global-route and routed hold margins are 13 ps.
+     - signoff-6, check slack
+   * - DR-19
+     - ``make signoff`` rebuilt and signed off the layout only. The late kit,
+       the ECO and the ECO's sign-off had targets of their own, so a clean
+       run of the sign-off target said nothing about the ECO.
+     - minor
+     - ``make signoff`` runs every level to the ECO's sign-off and
+       ``make check-eco``, and its exit status covers them all.
+     - release-1

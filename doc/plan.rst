@@ -464,7 +464,15 @@ Full scan uses mux-D flops in 16 chains. Chains 0 to 14 hold the
 so no chain crosses a domain and no lockup latch is needed. The four
 reset-synchronizer flops keep their asynchronous reset and stay out of the
 chains. The RTL ties ``scan_out`` low, and the layout flow swaps in the scan
-flops and stitches the chains after the floorplan.
+flops and stitches the chains after the first global placement.
+
+Each core chain takes a column of the placed flops. Inside it the flops behind
+one clock gate stay together, in serpentine order by rows, and the groups
+follow one another by height. Flops behind different gates are clocked up to a
+buffer stage apart, so a link between two gated branches needs hold cells. In
+route-7, stitched without regard to the gates, 3,293 of the 5,735 hold cells
+were on scan inputs, against 660 of 2,781 in route-11 (Closure on the cell
+list in the run records).
 
 Clock gates are ICG cells behind ``l2s_clock_gate`` with ``scan_en`` on the
 test enable. They gate the queue entry payloads, the memory FIFO data, the
@@ -508,6 +516,16 @@ channel. The north and south bank rows are flush with the core's top and
 bottom edges, which leaves a 44 um horizontal gap between them for the shared
 buses and the ring node. The shared buses reach the centre through this gap
 and over the inner data macros on M6, since the macros block only M1 to M4.
+
+The bank channels take all the width that the 66 um centre leaves, 69.2 um
+each. Narrower channels of 60 um were placed and globally routed with the
+centre widened to 84.6 um, with the register-file groups split apart, and
+with the banks packed against the centre. None lowered the routing overflow
+without losing setup slack or adding hold cells, because the logic gathers
+around the age matrix and in the gap between the bank rows whatever the
+centre's width. The outer halves of the channels stay nearly empty and are
+kept as routing room for the pins of the tag and outer data macros (Closure
+on the cell list in the run records).
 
 The register files stand in two groups in the centre, the write buffer under
 the request pins and the return buffer under the response pins. Each group is
@@ -762,6 +780,89 @@ With five delay cells an input the hold cells would be about 19,000, and the
 synthesized cells would have to stay near 31,000. The hold figures rest on the
 macros' typical-only timing views and are estimates.
 
+Cell list
+^^^^^^^^^
+
+Synthesis and every repair may use all drives of the kit's LVT and RVT cells,
+the fractional drives (``xp`` and ``x1p``) included. Three groups are barred,
+each for a cause that a run of this block showed:
+
+* ``DFFHQx4``, the negative-edge flops and the latches, which have no scan
+  twin among the ``SDFH`` flops that the layout swaps in
+* in synthesis, the scan flops themselves, which come only from that swap
+* the ``HB`` delay cells outside hold repair, where one delay cell replaces
+  several buffers at a macro input
+
+The installed platform bars every fractional drive, for routing congestion in
+general. Route-7 was built with that bar, and cells-1 is the same RTL and flow
+with the fractional drives allowed. The bar had no cost to show in this block,
+so it was lifted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - route-7
+     - cells-1
+     - route-11
+   * - synthesized cells
+     - 37,034
+     - 37,933
+     - 37,705
+   * - placed cells, routed
+     - 50,447
+     - 52,576
+     - 51,144
+   * - standard-cell area (um2)
+     - 7,890
+     - 7,381
+     - 7,310
+   * - die area at 52% (um2)
+     - 74,660
+     - 73,568
+     - 73,545
+   * - setup at SS, sign-off (ps)
+     - +94.0
+     - +114.5
+     - +105.1
+   * - hold at FF, sign-off (ps)
+     - +9.0
+     - +8.1
+     - +10.0
+   * - hold cells
+     - 5,735
+     - 5,001
+     - 2,781
+   * - global-route overflow, centre / all (tracks)
+     - 66 / 87
+     - 79 / 82
+     - 98 / 99
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - power at SS, workload run (mW)
+     - 143.9
+     - 143.6
+     - 143.7
+
+Route-11 adds the scan order by clock gate and the hold margins of 13 ps. In
+cells-1 the fractional drives raised the count by about 2,100 cells: 900 more
+from synthesis, which maps to more and smaller gates, and about 1,700 more
+repair buffers and inverters, since a small drive needs a buffer sooner,
+against 730 fewer hold cells. The overflow is counted in gcell edges after the repair
+on global routes, and no edge was short of real tracks in any run. The
+register-file pin channels showed no overflow in either run, and the router
+left no marker at the macros' pin edges.
+
+Synthesis maps to LVT and RVT at SS and takes the faster flavour only where a
+path needs it, so about 11% of the routed cells are LVT (route-11). The clock
+tree uses LVT buffers for their lower insertion delay, and hold repair uses
+RVT delay cells. SLVT is not used. Setup is met by over 100 ps at SS without
+it, and it would only add leakage. The specification allows up to 25% SLVT
+cells.
+
 First synthesis
 ^^^^^^^^^^^^^^^
 
@@ -812,6 +913,11 @@ layout was routed at depth 9. Adding the 13,194 cells that placement, the
 clock tree and hold repair added at depth 8 gives 51,483 instead. Either way
 depth 9 lands further from 50,000 than the 49,599 measured at depth 8, so the
 depth was corrected once, by the routed count, to 8, and stays 8.
+
+With the cell list and scan order of route-11 the depth was checked again by
+the routed count. Route-11 placed 51,144 cells at depth 8, 1,144 above
+50,000. The same commit with ``QUEUE_DEPTH`` at 7 (depth7-1) synthesized
+36,024 cells and placed 47,995, 2,005 below, so the depth stays 8.
 
 The throughput target at depth 8 is the specification's 0.9 hits per cycle.
 The reference model gives 0.9993 at that depth (Reference model, Throughput

@@ -30,6 +30,17 @@ signoff-5  c2d5782  make signoff    +94.0           0       +31.1 / +9.0        
 eco-1      8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
 eco-so-1   8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
 eco-so-2   c2d5782  make eco-sign.  +84.4           0       +33.7 / +9.1             0    50,447  53.4%
+outline-1  2c28af8  goals only                                                            50,447
+outline-2  2c28af8  goals, bench                                                          50,447
+cells-1    trial    GDS             +113.6          0       +32.9 / +10.1  0         0    52,576
+cells-1-p  trial    power, slack    +114.5          0       FF +8.1                       52,576
+hold-1     trial    GDS             +88.8           0       +31.8 / +10.4  0         0    47,546
+hold-2     trial    GDS             +100.7          0       +30.4 / +10.5  0         0    47,666
+fp-1..4    trial    global route    see record
+route-10   4054871  GDS             +100.1          0       +36.5 / +13.1  0         0    51,126
+depth7-1   trial    GDS             +128.1          0       +19.7 / +13.1  0         0    47,995
+route-11   12e418a  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+signoff-6  12e418a  whole sign-off  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -62,6 +73,13 @@ with a ``tool:`` reason. Eco-so-2 is ``make eco-signoff`` in the fresh clone of 
 and its sign-off, SIGNOFF OPEN with 29 passed, all 17 recorded figures matched and only the frozen check open,
 then ``make check-eco`` (PASS).
 
+Outline-1 and outline-2 judged route-7 against the locked outline goal. Cells-1, hold-1, hold-2, the floorplan
+trials fp-1 to fp-4 and depth7-1 are trials of the cell list, the scan order, the macro clock, the floorplan and
+the queue depth, each built in a scratch copy of the project from the commit it changes, and route-10 and
+route-11 are ``make layout`` at their commits. Route-11 is the layout frozen for the ECO, and signoff-6 is the
+whole sign-off on it. All are recorded in `Closure on the cell list`_. Overflow in those rows counts gcell
+edges short of real tracks, as above; the record also gives the edges over capacity.
+
 Records
 -------
 
@@ -75,8 +93,11 @@ Records
 - Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
   signoff-4.
 - Late kit and ECO (eco.rst): the late kit, the ECO on route-7 and its sign-off.
+- Closure on the cell list (closure.rst): the outline goal, the cell list, hold cells by cause, the floorplan
+  trials, the queue depth checked again, and the layout frozen for the ECO.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
 .. _Second review cases: review_cases.rst
 .. _Late kit and ECO: eco.rst
+.. _Closure on the cell list: closure.rst

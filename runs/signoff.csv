@@ -1,19 +1,19 @@
 name,figure,value
 fennec_l2s,bench_hit_latency_cycles,9
 fennec_l2s,bench_hits_per_cycle,0.999
-fennec_l2s,cell_area_um2,7890.48
-fennec_l2s,core_area_um2,72254.7
-fennec_l2s,die_area_um2,74660.3
+fennec_l2s,cell_area_um2,7309.8
+fennec_l2s,core_area_um2,71157.2
+fennec_l2s,die_area_um2,73544.6
 fennec_l2s,excepted_endpoints,472
 fennec_l2s,exceptions,15
-fennec_l2s,hold_slack_ns,0.009017
+fennec_l2s,hold_slack_ns,0.010039
 fennec_l2s,max_delays_ns,1.25
 fennec_l2s,period_ns,1.25
-fennec_l2s,power_mw,143.874
-fennec_l2s,setup_slack_ns,0.09398
-fennec_l2s,synth_cells,37014
+fennec_l2s,power_mw,143.734
+fennec_l2s,setup_slack_ns,0.105051
+fennec_l2s,synth_cells,37685
 fennec_l2s,timed_endpoints,53754
-fennec_l2s,wire_length_um,937782
+fennec_l2s,wire_length_um,935686
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
 fennec_l2s_eco,cell_area_um2,7890.48

@@ -40,7 +40,7 @@ check-eco-cases: $(ECO)/eco.def
 	  fi; \
 	done
 	@for case in eco_macro_moved eco_pin_moved eco_die_grown; do \
-	  sed -f tests/cases/$$case.sed $(ECO)/eco.def > $(ECO)/cases/$$case.def; \
+	  awk -f tests/cases/$$case.awk $(ECO)/eco.def > $(ECO)/cases/$$case.def; \
 	  if cmp -s $(ECO)/cases/$$case.def $(ECO)/eco.def; then echo "case $$case changed nothing"; exit 1; fi; \
 	  if eco/check_unchanged.py --start $(ECO_START:.odb=.def) --eco $(ECO)/cases/$$case.def > $(ECO)/cases/$$case.log 2>&1; then \
 	    echo "check_unchanged passed on $$case"; exit 1; \

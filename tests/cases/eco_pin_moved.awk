@@ -1,2 +1,4 @@
 # req_valid moved two tracks along the north edge
-/^    - req_valid + NET req_valid/,/;$/s/+ FIXED ( 171996 216560 ) N ;/+ FIXED ( 172212 216560 ) N ;/
+/^    - / { pin = ($2 == "req_valid") }
+pin && /\+ FIXED \( / { $4 = $4 + 216; $0 = "        " $0 }
+{ print }

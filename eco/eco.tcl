@@ -291,6 +291,7 @@ if {$open} {
     remove_fillers
     global_route -start_incremental
     set edited [dict create]
+    set kept_place [dict create]
     set touched [dict create]
     set swaps 0
 
@@ -330,14 +331,23 @@ if {$open} {
         lassign [$inst getLocation] x y
         set orient [$inst getOrient]
         set steps [dict get $plans $name]
+        set instance [$inst getName]
+        if {[[$db findMaster [lindex $steps end 0]] getWidth] > [[$inst getMaster] getWidth]} {
+            error "the last cell of the rebuild of $name is wider than $name"
+        }
+        odb::dbInst_destroy $inst
+
+        # The last gate keeps the instance's name and place, since it is never wider, and only the new cells
+        # before it are placed.
         set cells {}
         set step_nets {}
         foreach step $steps {
             lassign $step cell connections
             set master [$db findMaster $cell]
-            set new [odb::dbInst_create $block $master [new_name eco_]]
-            $new setLocation $x $y
+            set last [expr {[llength $cells] == [llength $steps] - 1}]
+            set new [odb::dbInst_create $block $master [expr {$last ? $instance : [new_name eco_]}]]
             $new setOrient $orient
+            $new setLocation $x $y
             $new setPlacementStatus PLACED
             foreach {pin source} $connections {
                 if {[string index $source 0] eq "#"} {
@@ -347,7 +357,7 @@ if {$open} {
                 }
                 [$new findITerm $pin] connect $net
             }
-            if {[llength $cells] == [llength $steps] - 1} {
+            if {$last} {
                 set net $output
             } else {
                 set net [odb::dbNet_create $block [new_name eco_net_]]
@@ -356,15 +366,25 @@ if {$open} {
             [$new findITerm [signal_pins $master OUTPUT]] connect $net
             lappend step_nets $net
             lappend cells [$new getName]
-            dict set edited [$new getName] 1
+            if {$last} {
+                dict set kept_place [$new getName] 1
+            } else {
+                dict set edited [$new getName] 1
+            }
         }
-        lappend replaced "[$inst getName] $name [join $cells { }]"
-        odb::dbInst_destroy $inst
+        lappend replaced "$instance $name [join $cells { }]"
     }
-    puts [format "eco resized %d rebuilt %d with %d cells" $swaps [llength $replaced] [expr {[dict size $edited] - $swaps}]]
+    puts [format "eco resized %d rebuilt %d with %d new cells" $swaps [llength $replaced] [expr {[dict size $edited] - $swaps}]]
 
-    # placement of the edited cells alone
-    place_only [dict keys $edited]
+    # placement of the new cells and of the resized cells that grew wider alone
+    set movable {}
+    foreach name [dict keys $edited] {
+        if {[dict exists $start $name] && [[[$block findInst $name] getMaster] getWidth] <=
+            [[$db findMaster [lindex [dict get $start $name] 0]] getWidth]} continue
+        lappend movable $name
+    }
+    puts "eco cells to place [llength $movable]"
+    place_only $movable
     check_placement -verbose
 
     # wires of the nets whose pins changed or moved
@@ -419,6 +439,9 @@ foreach inst [$block getInsts] {
 puts "eco banned instances at the end $left"
 
 # instances and nets changed
+# A rebuilt instance keeps its name on its last gate, so it counts as replaced, not resized.
+set rebuilt [dict create]
+foreach entry $replaced { dict set rebuilt [lindex $entry 0] 1 }
 set added {}
 set resized {}
 set moved {}
@@ -432,7 +455,9 @@ foreach inst [$block getInsts] {
     }
     dict set kept $name 1
     lassign [dict get $start $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} { lappend resized "$name $master [[$inst getMaster] getName]" }
+    if {[[$inst getMaster] getName] ne $master && ![dict exists $rebuilt $name]} {
+        lappend resized "$name $master [[$inst getMaster] getName]"
+    }
     if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved $name }
 }
 set removed {}
@@ -445,7 +470,7 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_state $net]} { lappend rerouted $name }
 }
-set changed [llength [lsort -unique [concat $added [lmap entry $resized {lindex $entry 0}] $moved $removed]]]
+set changed [llength [lsort -unique [concat $added [lmap entry $resized {lindex $entry 0}] [dict keys $rebuilt] $moved $removed]]]
 set file [open $build_dir/eco_changes.rpt w]
 foreach {kind names} [list added $added resized $resized replaced $replaced moved $moved removed $removed rerouted $rerouted] {
     foreach name $names { puts $file "$kind $name" }

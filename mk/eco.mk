@@ -1,11 +1,12 @@
 ECO := build/eco
 ECO_START := $(BUILD)/final.odb
+ECO_MOVED ?= signoff/fennec_l2s_eco.moved.toml
 
 include tools/eco.mk
 
-.PHONY: eco eco-signoff eco-handoff check-eco check-eco-cases
+.PHONY: eco eco-signoff eco-handoff eco-moved check-eco check-eco-cases
 
-eco: $(ECO)/eco.gds
+eco: $(ECO)/eco.gds $(ECO)/removed/views.txt
 
 # The ECO runs again when the frozen layout, the late kit or its own scripts change in content.
 $(ECO)/eco.stamp: $(ECO_START) $(KIT)/inputs.sha256 $(KIT)/README.txt eco/eco.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
@@ -17,6 +18,16 @@ $(ECO)/eco.stamp: $(ECO_START) $(KIT)/inputs.sha256 $(KIT)/README.txt eco/eco.tc
 $(ECO)/eco.def: $(ECO)/eco.stamp
 	$(run_eco)
 
+# installed views of the banned cells alone, which the ECO's sign-off reads for the frozen netlist
+$(ECO)/removed/views.txt: $(KIT)/inputs.sha256 $(KIT)/README.txt eco/removed_views.py
+	eco/removed_views.py --platform $(KIT_PLATFORM) --banned $(KIT)/dont_use.txt --out $(@D) > $@.new
+	mv $@.new $@
+	cat $@
+
+# the frozen check's exceptions for the start cells that the ECO moved, committed beside the ECO's sign-off
+eco-moved: $(ECO)/eco.def
+	eco/moved_cells.py --changes $(ECO)/eco_changes.rpt --out $(ECO_MOVED)
+
 $(ECO)/eco.gds: $(ECO)/eco.def flow/stream.py
 	$(call run_stream,$(ECO)/eco.def,$@)
 
@@ -24,6 +35,10 @@ $(ECO)/eco.gds: $(ECO)/eco.def flow/stream.py
 check-eco: $(ECO)/eco.def
 	eco/check_banned.py --banned $(KIT)/dont_use.txt --netlist $(ECO)/eco.v --def $(ECO)/eco.def
 	eco/check_unchanged.py --start $(ECO_START:.odb=.def) --eco $(ECO)/eco.def
+	eco/moved_cells.py --changes $(ECO)/eco_changes.rpt --out $(ECO)/moved.toml
+	@cmp -s $(ECO)/moved.toml $(ECO_MOVED) || \
+	  { echo "check-eco: $(ECO_MOVED) differs from this ECO's moved cells (make eco-moved)"; exit 1; }
+	@echo "check-eco: the committed exceptions list every moved cell"
 
 # the check must fail on a netlist and a DEF that hold a banned cell
 check-eco-cases: $(ECO)/eco.def
@@ -48,9 +63,29 @@ check-eco-cases: $(ECO)/eco.def
 	    echo "check_unchanged failed on $$case, as it should: $$(head -n 1 $(ECO)/cases/$$case.log)"; \
 	  fi; \
 	done
+	@for case in eco_moved_unedited eco_changes_garbled; do \
+	  sed -f tests/cases/$$case.sed $(ECO)/eco_changes.rpt > $(ECO)/cases/$$case.rpt; \
+	  if eco/moved_cells.py --changes $(ECO)/cases/$$case.rpt --out $(ECO)/cases/$$case.toml > $(ECO)/cases/$$case.log 2>&1; then \
+	    echo "moved_cells passed on $$case"; exit 1; \
+	  else \
+	    echo "moved_cells failed on $$case, as it should: $$(tail -n 1 $(ECO)/cases/$$case.log)"; \
+	  fi; \
+	done
+	@if eco/removed_views.py --platform $(KIT_PLATFORM) --banned tests/cases/eco_banned_unknown.txt --out $(ECO)/cases/removed \
+	  > $(ECO)/cases/removed.log 2>&1; then \
+	  echo "removed_views passed on a cell that the kit lacks"; exit 1; \
+	else \
+	  echo "removed_views failed on a cell that the kit lacks, as it should: $$(tail -n 1 $(ECO)/cases/removed.log)"; \
+	fi
+	@sed -f tests/cases/eco_moved_stale.sed $(ECO_MOVED) > $(ECO)/cases/stale.toml
+	@if $(MAKE) --no-print-directory check-eco ECO_MOVED=$(ECO)/cases/stale.toml > $(ECO)/cases/stale.log 2>&1; then \
+	  echo "check-eco passed on a stale list of moved cells"; exit 1; \
+	else \
+	  echo "check-eco failed on a stale list of moved cells, as it should: $$(grep '^check-eco:' $(ECO)/cases/stale.log)"; \
+	fi
 
 # the ECO's sign-off on the late kit, then the project's own check
-eco-signoff: eco check-kit
+eco-signoff: eco check-kit $(ECO)/removed/views.txt
 	status=0; \
 	signoff run signoff/fennec_l2s_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_eco || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \

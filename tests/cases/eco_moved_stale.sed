@@ -1,0 +1,2 @@
+# a list of moved cells that lacks the first one
+0,/^  "/{/^  "/d}

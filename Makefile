@@ -108,11 +108,11 @@ $(BUILD)/layout_equivalence/passed: $(BUILD)/layout_equivalence.stamp
 	$(call run_layout_equivalence,$(BUILD)/final.v)
 	touch $@
 
-# the README's picture of the routed layout
-doc/images/fennec_l2s.png: $(BUILD)/final.def flow/image.tcl
+# the README's picture of the routed layout after the ECO
+doc/images/fennec_l2s.png: $(ECO)/eco.def flow/image.tcl
 	@mkdir -p $(@D)
-	RESOLUTION=0.6 $(call run_picture,$(BUILD)/final.def,$(BUILD)/readme.png)
-	cp $(BUILD)/readme.png $@
+	RESOLUTION=0.6 $(call run_picture,$(ECO)/eco.def,$(ECO)/readme.png)
+	cp $(ECO)/readme.png $@
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the resolved constraints
 .PHONY: handoff

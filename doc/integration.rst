@@ -146,39 +146,64 @@ The block is handed over as the ECO's layout on the late kit (Fennec-L2S
 specification, section Late kit and ECO), which has signed off with the
 ECO's own sign-off configuration. ``make eco-handoff`` writes its views to
 ``build/eco/handoff``, and ``make handoff`` writes the same views of the
-layout before the ECO to ``build/flow/handoff``.
+frozen layout, signed off on the installed kit, to ``build/flow/handoff``.
+The two sets have the same ports, pins, outline and macro places, and differ
+in the cells that the ECO edited and in the kit that their timing belongs to.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 30 28 30
 
    * - view
-     - file
+     - files
+     - kit and target
+     - not modelled
    * - GDS
-     - ``eco.gds``. The SRAM and register-file macros are empty cells of
-       their own name, because the kit has no layout for them, and must be
-       filled in at the chip's GDS merge
+     - ``final.gds``, ``eco.gds``
+     - installed kit (``make handoff``), late kit (``make eco-handoff``); the
+       cells' layouts are the same in both
+     - the SRAM and register-file macros are empty cells of their own name,
+       since the kit has no layout for them, and must be filled in at the
+       chip's GDS merge
    * - netlist
      - ``fennec_l2s.v``, the routed netlist with scan chains and clock tree
+     - each layout's own
+     - the macros are instances of their Liberty names only
    * - LEF
      - ``fennec_l2s.lef``, the abstract with pins on M4 and M5 and the
        supply straps on M9
+     - each layout's own
+     - no antenna values on the pins
    * - Liberty
-     - ``fennec_l2s_ss.lib``, ``fennec_l2s_tt.lib`` and ``fennec_l2s_ff.lib``,
-       timing models written one corner a session, from constraints without
-       the port drivers (``model_ss.sdc`` and so on), so that the chip's own
-       drivers are not counted twice
+     - ``fennec_l2s_ss.lib``, ``fennec_l2s_tt.lib``, ``fennec_l2s_ff.lib``
+     - installed kit for the frozen layout, late kit for the ECO; each corner
+       written in a session of its own, from constraints without the port
+       drivers (``model_ss.sdc`` and so on), so that the chip's own drivers
+       are not counted twice
+     - the macros' typical-only timing views stand in at every corner, so
+       paths through a macro are estimates; functional mode only
    * - SPEF
-     - ``eco.spef``, extracted with the late kit's rules
+     - ``final.spef``, ``eco.spef``
+     - the installed kit's extraction rules and the late kit's; ASAP7 has one
+       rule set, which every Liberty corner uses
+     - no separate minimum and maximum extraction
    * - SDC
-     - ``fennec_l2s_func.sdc``, the functional constraints as resolved on
-       the layout. The source files ``constraints/fennec_l2s_func.sdc`` and
-       ``constraints/fennec_l2s_shift.sdc`` source the sign-off
-       installation's ``sdc.tcl`` for the clock reference of the port delays,
-       so they do not stand alone
+     - ``fennec_l2s_func.sdc`` and ``fennec_l2s_shift.sdc``, the constraints
+       of both modes as resolved on the layout
+     - each layout's own
+     - the source files in ``constraints/`` source the sign-off
+       installation's ``sdc.tcl`` for the clock reference of the port
+       delays, so they do not stand alone
    * - kit update
      - ``eco/kit/update_kit.py`` and ``eco/kit/check_kit.py``, which build
-       the late kit from the installed one and check it
+       the late kit from the installed one and check it (``make kit``,
+       ``make check-kit``)
+     - late kit
+     -
    * - ECO sign-off
-     - ``signoff/fennec_l2s_eco.toml`` with ``fennec_l2s.common.toml`` and
-       the limits ``fennec_l2s.limits.toml``
+     - ``signoff/fennec_l2s_eco.toml`` with ``fennec_l2s_eco.moved.toml``,
+       ``fennec_l2s.common.toml`` and the limits
+       ``fennec_l2s.limits.toml``
+     - late kit (``make eco-signoff``)
+     - banned instances are counted by ``make check-eco``, not by the
+       sign-off command

@@ -945,24 +945,55 @@ and the cells' layouts are unchanged. ``eco/kit/check_kit.py`` (``make
 check-kit``) compares the release with the installed kit and fails on any
 other difference.
 
+The frozen layout is route-11, built by ``make layout`` at commit 12e418a and
+signed off by signoff-6. Its cell list allows fractional drives, so it holds
+12,048 instances of cells that the release bans, nearly all of them AOI and
+OAI gates.
+
 The ECO (``make eco``, under ``build/eco``) reads the frozen database with
-the late kit. It gives each banned instance the smallest allowed cell of its
-function and flavour, or the same cell in the L flavour for an SL flop, and
-stops if a function has no allowed cell. It then extracts the layout with the
-new rules and times it at SS and FF. Only a swap or a slack under the routed
-margins (0 ps setup, 10 ps hold at FF) opens the layout: the fill is removed,
-every other cell is locked, the swapped cells are legalized, the routed
-repair adds what timing needs with the banned cells set not to use, and the
-fill goes back. The ECO writes its database, DEF, netlist, SPEF and GDS, and
-lists every instance that it added, resized, moved or removed
-(``eco_changes.rpt``) with their count.
+the late kit and edits every banned instance:
+
+* A cell whose function keeps an allowed drive takes the smallest allowed
+  drive of the same function and flavour. Most keep their width (``xp33`` to
+  ``xp5``), and AOI211, AOI221, AOI31 and OAI31 grow to their next drive.
+* A function whose every drive is banned is rebuilt from allowed cells: an
+  AOI as the NOR of an AND of each input group, an OAI as the NAND of an OR of
+  each group, or as the AND-OR or OR-AND cell of the same groups with an
+  inverter where that is narrower. The last gate is never wider than the
+  banned cell, so it keeps the instance's name and place.
+* An SL flop, latch or clock gate takes the same cell in the L flavour, which
+  is the faster of the two flavours that the timing plan uses. The frozen
+  layout has none.
+
+The fill is removed, every cell that keeps its width or place is locked, and
+only the new cells and the wider resizes are legalized. The nets whose pins
+changed or moved are routed again by incremental global and detailed
+routing, and an edited cell at a router marker gets a site of space on each
+side and is routed again, for up to three rounds. The layout is then
+extracted with the new rules, the routed repair takes setup and hold to the
+routed margins (0 ps setup, 13 ps hold at FF) with the banned cells set not to
+use, the fill goes back, and the same final checks as the layout's own run:
+placement, wiring, antennas and router markers. A layout with no banned cell
+and every slack above the margins is left as it is. The ECO writes its
+database, DEF, netlist, SPEF and GDS, and lists every instance that it
+resized, replaced, added, moved or removed and every net that it rerouted
+(``eco_changes.rpt``) with their counts.
 
 The ECO is signed off by ``signoff/fennec_l2s_eco.toml`` (``make
 eco-signoff``), with the late kit's Liberty and extraction rules at every
-corner and the same limits as the layout. Its frozen table holds the ports,
-pins, pin order, outline, logic, placement and clock tree to the signed-off
-layout, so the macros and pins cannot move. ``eco/check_banned.py`` (``make
-check-eco``) counts banned instances in the ECO's netlist and DEF.
+corner and the same limits as the layout. Its frozen table keeps the ports,
+pins, pin order, outline, placement and clock tree of the signed-off layout,
+so no macro, pin or unedited cell can move. The cells that moved to take a
+wider drive are excepted by name in ``signoff/fennec_l2s_eco.moved.toml``,
+which ``eco/moved_cells.py`` writes from the ECO's change list (``make
+eco-moved``) and which ``make check-eco`` holds to the ECO. Logic is left out,
+because a rebuild is new structure rather than a size or a buffer, and the
+equivalence check proves the function against the frozen netlist. That
+netlist holds banned cells, so the sign-off also reads their installed views
+alone (``eco/removed_views.py``). ``eco/check_banned.py`` (``make
+check-eco``) counts banned instances in the ECO's netlist and DEF, and
+``eco/check_unchanged.py`` compares its outline, pins and macros with the
+frozen layout.
 
 
 Protocol model check

@@ -41,6 +41,10 @@ route-10   4054871  GDS             +100.1          0       +36.5 / +13.1  0    
 depth7-1   trial    GDS             +128.1          0       +19.7 / +13.1  0         0    47,995
 route-11   12e418a  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
 signoff-6  12e418a  whole sign-off  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+eco-2      trial    late-kit ECO    +49.9           0       +33.0 / +10.3            0    59,662
+eco-trial  trial    ECO, partial    +76.0           0       +33.5 / +9.3             0    59,662
+eco-3      e8976cc  late-kit ECO    +5.3            0       +36.7 / +13.0            0    57,909
+eco-so-3   e8976cc  ECO sign-off    +32.8           0       +36.4 / +12.4            0    57,909  54.1%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -77,7 +81,9 @@ Outline-1 and outline-2 judged route-7 against the locked outline goal. Cells-1,
 trials fp-1 to fp-4 and depth7-1 are trials of the cell list, the scan order, the macro clock, the floorplan and
 the queue depth, each built in a scratch copy of the project from the commit it changes, and route-10 and
 route-11 are ``make layout`` at their commits. Route-11 is the layout frozen for the ECO, and signoff-6 is the
-whole sign-off on it. All are recorded in `Closure on the cell list`_. Overflow in those rows counts gcell
+whole sign-off on it. All are recorded in `Closure on the cell list`_. Eco-2 and eco-trial are the rewritten
+ECO and a partial sign-off of it on cells-1, eco-3 is ``make eco`` on route-11 and eco-so-3 the ECO's whole
+sign-off on the late kit, SIGNOFF PASS, all recorded in `Late kit and ECO`_. Overflow in those rows counts gcell
 edges short of real tracks, as above; the record also gives the edges over capacity.
 
 Records

@@ -16,16 +16,18 @@ fennec_l2s,timed_endpoints,53754
 fennec_l2s,wire_length_um,935686
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
-fennec_l2s_eco,cell_area_um2,7890.48
-fennec_l2s_eco,core_area_um2,72254.7
-fennec_l2s_eco,die_area_um2,74660.3
+fennec_l2s_eco,cell_area_um2,7854.76
+fennec_l2s_eco,core_area_um2,71157.2
+fennec_l2s_eco,die_area_um2,73544.6
+fennec_l2s_eco,eco_cells_changed,19252
+fennec_l2s_eco,eco_nets_rerouted,32082
 fennec_l2s_eco,excepted_endpoints,472
 fennec_l2s_eco,exceptions,15
-fennec_l2s_eco,hold_slack_ns,0.009088
+fennec_l2s_eco,hold_slack_ns,0.012432
 fennec_l2s_eco,max_delays_ns,1.25
 fennec_l2s_eco,period_ns,1.25
-fennec_l2s_eco,power_mw,144.105
-fennec_l2s_eco,setup_slack_ns,0.084358
-fennec_l2s_eco,synth_cells,37014
+fennec_l2s_eco,power_mw,144.109
+fennec_l2s_eco,setup_slack_ns,0.032839
+fennec_l2s_eco,synth_cells,37685
 fennec_l2s_eco,timed_endpoints,53754
-fennec_l2s_eco,wire_length_um,937782
+fennec_l2s_eco,wire_length_um,943548

@@ -10,115 +10,100 @@ macros and about 50,000 placed cells.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
-The picture is the routed layout of run route-7 (commit f77b7b9), made by `make doc/images/fennec_l2s.png`.
+The picture is the routed layout after the late kit's ECO (eco-3, from route-11 at commit 12e418a), made by
+`make doc/images/fennec_l2s.png`.
+
+## Release
+
+This is release 1.0 of Fennec-L2S, at the commit that runs/release.rst names. The layout was frozen on the kit as installed at
+commit 12e418a (route-11), signed off there (signoff-6, SIGNOFF PASS), and then carried through the late kit's
+ECO (eco-3), which signed off on the late kit (eco-so-3, SIGNOFF PASS). Release-1 rebuilt every level from a
+clean clone of the release commit with an empty home folder and an empty `build/`: `make ci`, `make signoff`
+(the layout, its sign-off and the own checks, then the late kit, the ECO, its sign-off and `make check-eco`),
+`make handoff eco-handoff`, and `signoff run --release` on both configurations. Its results are in [runs/release.rst](runs/release.rst).
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run signoff-4 (`signoff run signoff/fennec_l2s.toml --record`) gave
-SIGNOFF PASS on the routed layout of route-7, built by `make layout` at commit f77b7b9 (the RTL of the second
-review's fixes), and the project's own checks passed on the same layout. Every figure below names its run. The
-runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds signoff-4's recorded figures.
-`make signoff` in a fresh clone of commit c2d5782 (signoff-5) rebuilt the layout byte for byte from synthesis
-and gave SIGNOFF PASS again, with all 17 recorded figures matched and every own check passing, and route-9
-(`make layout` at f191b93, after the router's own commands and options moved into hooks under tools/) rebuilt it
-byte for byte too. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted
-parasitics, and power and IR drop are judged at SS. The SRAM models have typical timing views only, so paths
-that touch a macro, the macro power and the IR drop are estimates.
+Every figure names its run, and [runs/README.rst](runs/README.rst) lists the runs with their commits. Timing is
+at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted parasitics, and power and IR drop
+are judged at SS. The frozen layout is timed on the installed kit and the ECO's on the late kit, whose wire
+capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have typical timing views only, so
+paths that touch a macro, the macro power and the IR drop are estimates. runs/signoff.csv holds the recorded
+figures of signoff-6 and eco-so-3.
 
-| target | specification | result | run |
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) |
 |---|---|---|---|
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +94.0 ps | signoff-4 |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +9.0 ps (FF) | signoff-4 |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | signoff-4 |
-| scan shift | 10 ns on both clocks | setup slack +842 ps, hold +9.0 ps | signoff-4 |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 21 ps | signoff-4 |
-| memory-side ports | 500 ps | met | signoff-4 |
-| ring ports | 5 ns | met | signoff-4 |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | signoff-4 |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 35 ps, slew 34 ps at TT, latency 252 ps at SS | signoff-4 |
-| outline | rectangle 1.6:1, 52% starting utilization | core 340.04 x 212.49 um (1.60), die 344.36 x 216.81 um, 53.4% routed | signoff-4 |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order | route-7, floorplan check |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7, 0 router markers, 0 DRC violations | signoff-4 |
-| SLVT share | at most 25% of cells | 0% | route-7, cell check |
-| static IR drop | at most 2% per rail, at SS | 1.64% VDD, 1.56% VSS | signoff-4 |
-| placed cells | about 50,000 | 50,447 (5,735 hold cells) | signoff-4, route-7 |
-| SRAM macros | 20 | 20 | signoff-4 |
-| hit latency | at most 12 cycles | 9 cycles | signoff-4, bench run test=latency |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 | signoff-4, bench run test=workload |
-| power | not bounded | 143.9 mW at SS, 131.1 mW of it in the macros | signoff-4 |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps |
+| memory-side and ring ports | 500 ps and 5 ns | met | met |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) |
+| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
+| SLVT share | at most 25% of cells | 0% (cell check) | 0% |
+| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) |
+| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 |
+| SRAM macros | 20 | 20 | 20, unmoved |
+| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL |
+| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros |
+| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) |
+| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
 
-## Late kit and ECO
-
-The late kit is built from the installed one by `make kit` ([runs/eco.rst](runs/eco.rst)): it bans 126 cells
-(every SLVT flop and latch, and the smallest drive of each AOI and OAI function) and raises wire capacitance by
-10% on M1 to M4 and 6% on M5 to M7 in the layer RC and the extraction rules. The ECO (`make eco`) works on the
-frozen routed database of route-7. Run eco-1 found no banned instance and every slack above the routed margins
-at the new capacitance, so it changed no instance, and the ECO's sign-off on the late kit (eco-so-1, `signoff
-run signoff/fennec_l2s_eco.toml`) passed every check that judges the layout. Its frozen check cannot compare a
-layout that equals its start and stops with an error, so signoff/pending holds it open with a `tool:` reason,
-and `make check-eco` stands in (outline, pins and macros as frozen, no banned instance). The ECO's verdict is
-therefore SIGNOFF OPEN, not PASS: `make eco-signoff` in the fresh clone of c2d5782 (eco-so-2) gave SIGNOFF
-OPEN with 29 checks passed, all 17 recorded figures matched and only the frozen check open, and `make check-eco`
-passed.
-
-| target at the new capacitance | specification | result | run |
-|---|---|---|---|
-| banned instances | none | 0 of 126 banned cells | eco-1, check-eco |
-| core clock | 1,250 ps, setup uncertainty 38 ps | setup slack +84.4 ps | eco-so-1 |
-| hold | uncertainty 10 ps | hold slack +9.1 ps (FF) | eco-so-1 |
-| static IR drop | at most 2% per rail | 1.64% VDD, 1.56% VSS | eco-so-1 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | eco-so-1 |
-| macros, pins, outline | unmoved | unmoved: the ECO's DEF equals route-7's | eco-1, check-eco |
-| instances changed | reported | 0 | eco-1 |
-
 ## Status
 
-The RTL was frozen at commit 40fea36. A second review of the plan found four cases (DR-11 to DR-14), and two
-of them hung a bank or lost a counter clear in the bench, so commit f77b7b9 changed the RTL for them
-([runs/review_cases.rst](runs/review_cases.rst)). The RTL is frozen again at f77b7b9. From that commit on, an
-RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two cases of the second review
+(DR-13 and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change
+needs a reason from a report, a review or a failing test, named in its commit message. The layout is frozen
+for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off or
+the documents, and `make layout` at the release commit rebuilds route-11 byte for byte (release-1).
 
 Closed:
 
 - The RTL of every unit at full size, with the 20 macros behind wrappers and the project's own macro models.
-- The specification, the interface and integration documents, and the design review table.
+- The specification, the interface and integration documents, and the design review table (DR-1 to DR-19).
 - The protocol models (`make model`) and the Python reference model with its throughput table.
-- The bench: eleven runs pass in Verilator (signoff-4), mutants 26 of 30 and 19 of 20, and 100% of lines and
+- The bench: eleven runs pass in Verilator (signoff-6), mutants 26 of 30 and 19 of 20, and 100% of lines and
   branches ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
-- The second review's cases: slice-local addresses and the first response credit after a reset settled in the
-  interface, in-order issue that never holds a replay and counter clear as a command fixed in the RTL, each
-  with its bench sequence, and in-order issue in the pipeline model
-  ([runs/review_cases.rst](runs/review_cases.rst)).
-- The flow from RTL to GDS: scan swap and 16 chains, clock trees, hold repair at SS and FF, routing on M2 to
-  M7, fill and decap, the GDS stream and the hand-off views (`make handoff`).
-- The whole sign-off in both modes at SS, TT and FF (signoff-4, SIGNOFF PASS), and the project's own checks on
-  the routed layout of route-7: floorplan and pin targets, cell count and SLVT share, scan shift through all 16
-  chains of the final netlist, and the four-state check of the RTL.
-- The queue depth, set at 8 by the first synthesis and the first routed count
-  ([runs/sizing.rst](runs/sizing.rst)).
-- Static IR drop, brought from 4.1% to 1.37% at TT and 1.69% at SS by the register files' own straps and a
-  finer mesh ([runs/ir_drop.rst](runs/ir_drop.rst)), 1.64% at SS on route-7.
-
-- The late kit, built by script and checked against the installed kit, and the ECO as a scripted stage on the
-  frozen routed database with its own sign-off configuration ([runs/eco.rst](runs/eco.rst)).
+- The second review's cases ([runs/review_cases.rst](runs/review_cases.rst)).
+- The closure on the cell list ([runs/closure.rst](runs/closure.rst)): fractional drives allowed with the
+  bars that stay and their causes, the specification's flavour plan, hold cells by class (5,735 in route-7 to
+  2,781 in route-11, scan inputs 3,293 to 660) with the scan chains kept in clock-gate order, the floorplan
+  judged against four trials and kept, the queue depth checked again (8 stays), the outline goal met.
+- The flow from RTL to GDS, and the whole sign-off of route-11 in both modes at SS, TT and FF (signoff-6,
+  SIGNOFF PASS, 28 passed), with the project's own checks on the same layout: floorplan and pin targets, cell
+  count and SLVT share, scan shift through all 16 chains of the final netlist, the four-state check of the
+  RTL.
+- The late kit, built by script and checked against the installed kit, and the ECO on the frozen routed
+  database: every banned instance resized or rebuilt, placed and routed incrementally, repaired at the late
+  kit's capacitance, and signed off with placement, pins, outline and clock tree frozen (eco-so-3, SIGNOFF
+  PASS) ([runs/eco.rst](runs/eco.rst)).
+- `make signoff` over every level, and the hand-off views of both layouts ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
-- The ECO's sign-off is SIGNOFF OPEN: its frozen check stops on a layout equal to its start (eco-1 changed
-  nothing), held open in signoff/pending with a `tool:` reason, with `make check-eco` standing in. The ECO's
-  swap and repair steps did not run on this layout, which needed neither.
-- The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk down the
-  centre was built as the plan describes and needed 2,479 more hold cells for no gain in slack, so it was not
-  kept ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
-- Fast-corner hold slack is +9.0 ps, a thin margin, and the mutant bar over all modules is met with one
-  mutant to spare.
+- The release run (release-1) of this commit is recorded in [runs/release.rst](runs/release.rst) once it has run.
+- Hold at FF is thin: +10.0 ps on the frozen layout and +12.4 ps after the ECO. The ECO's setup slack is
+  +32.8 ps at sign-off, down from +105.1 ps, because each rebuilt function adds a gate level and the late
+  kit's wires are slower.
+- Of the 2,781 hold cells, 983 protect flops behind input ports, whose minimum input delay of 0 at the mean
+  clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
+  Neither class has a fix at its cause that does not cost setup ([runs/closure.rst](runs/closure.rst)).
+- The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk needed
+  2,479 more hold cells for no gain in slack ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
+- The mutant bar over all modules is met with one mutant to spare.
 - Not checked for the second review's cases: a clear pending across a reset, in-order issue cleared in traffic
-  in the pipeline model (the bench does it), and the clear sequence at clock periods other than 1,250 ps
-  ([runs/review_cases.rst](runs/review_cases.rst)).
-- The SRAM timing and power views are typical only, as the kit ships them.
+  in the pipeline model (the bench does it), and the clear sequence at clock periods other than 1,250 ps.
+- The SRAM timing and power views are typical only, as the kit ships them, and the hand-off Liberty views
+  carry that into every corner.
 
 ## Building
 
@@ -126,14 +111,16 @@ Open:
 |---|---|
 | `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, and the late kit's check |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | the layout, then the whole sign-off run and the project's own checks |
-| `make handoff` | the hand-off views under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved constraints |
+| `make signoff` | every level: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`; the exit status covers them all |
+| `make handoff` | the hand-off views of the frozen layout under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make kit` | the late kit under `build/kit`, built from the installed one, which `make check-kit` compares it with |
 | `make eco` | the ECO on the frozen routed database with the late kit, under `build/eco` |
+| `make eco-moved` | rewrites `signoff/fennec_l2s_eco.moved.toml`, the frozen check's list of cells that the ECO moved, from the ECO's change list |
 | `make eco-signoff` | the ECO, the ECO's sign-off on the late kit and its own checks (`make check-eco`) |
 | `make eco-handoff` | the hand-off views of the ECO's layout under `build/eco/handoff`, with Liberty on the late kit |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make checks` | the floorplan, cell, scan-shift and four-state checks |
+| `make hold-classes` | the routed layout's hold cells by the endpoint they protect |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,
 which installs what it uses and calls `make ci`.

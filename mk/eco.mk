@@ -20,6 +20,7 @@ $(ECO)/eco.def: $(ECO)/eco.stamp
 
 # installed views of the banned cells alone, which the ECO's sign-off reads for the frozen netlist
 $(ECO)/removed/views.txt: $(KIT)/inputs.sha256 $(KIT)/README.txt eco/removed_views.py
+	@mkdir -p $(@D)
 	eco/removed_views.py --platform $(KIT_PLATFORM) --banned $(KIT)/dont_use.txt --out $(@D) > $@.new
 	mv $@.new $@
 	cat $@

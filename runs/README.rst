@@ -45,6 +45,9 @@ eco-2      trial    late-kit ECO    +49.9           0       +33.0 / +10.3       
 eco-trial  trial    ECO, partial    +76.0           0       +33.5 / +9.3             0    59,662
 eco-3      e8976cc  late-kit ECO    +5.3            0       +36.7 / +13.0            0    57,909
 eco-so-3   e8976cc  ECO sign-off    +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+release-0  6b760cd  stopped
+release-1  5353872  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+release-1  5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -83,7 +86,10 @@ the queue depth, each built in a scratch copy of the project from the commit it 
 route-11 are ``make layout`` at their commits. Route-11 is the layout frozen for the ECO, and signoff-6 is the
 whole sign-off on it. All are recorded in `Closure on the cell list`_. Eco-2 and eco-trial are the rewritten
 ECO and a partial sign-off of it on cells-1, eco-3 is ``make eco`` on route-11 and eco-so-3 the ECO's whole
-sign-off on the late kit, SIGNOFF PASS, all recorded in `Late kit and ECO`_. Overflow in those rows counts gcell
+sign-off on the late kit, SIGNOFF PASS, all recorded in `Late kit and ECO`_. Release-1 is release 1.0, every
+level from a clean clone of commit 5353872 to ``signoff run --release`` on the layout (first row) and the ECO
+(second row), and release-0 an earlier attempt that stopped on a fault of the make rules, both in `Release
+1.0`_. Overflow in those rows counts gcell
 edges short of real tracks, as above; the record also gives the edges over capacity.
 
 Records
@@ -99,6 +105,7 @@ Records
 - Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
   signoff-4.
 - Late kit and ECO (eco.rst): the late kit, the ECO on route-7 and its sign-off.
+- Release 1.0 (release.rst): the release run and its verdicts.
 - Closure on the cell list (closure.rst): the outline goal, the cell list, hold cells by cause, the floorplan
   trials, the queue depth checked again, and the layout frozen for the ECO.
 
@@ -107,3 +114,4 @@ Records
 .. _Second review cases: review_cases.rst
 .. _Late kit and ECO: eco.rst
 .. _Closure on the cell list: closure.rst
+.. _Release 1.0: release.rst

@@ -15,12 +15,15 @@ The picture is the routed layout after the late kit's ECO (eco-3, from route-11 
 
 ## Release
 
-This is release 1.0 of Fennec-L2S, at the commit that runs/release.rst names. The layout was frozen on the kit as installed at
+This is release 1.0 of Fennec-L2S, at commit 5353872. The layout was frozen on the kit as installed at
 commit 12e418a (route-11), signed off there (signoff-6, SIGNOFF PASS), and then carried through the late kit's
 ECO (eco-3), which signed off on the late kit (eco-so-3, SIGNOFF PASS). Release-1 rebuilt every level from a
 clean clone of the release commit with an empty home folder and an empty `build/`: `make ci`, `make signoff`
 (the layout, its sign-off and the own checks, then the late kit, the ECO, its sign-off and `make check-eco`),
-`make handoff eco-handoff`, and `signoff run --release` on both configurations. Its results are in [runs/release.rst](runs/release.rst).
+`make handoff eco-handoff`, and `signoff run --release` on both configurations. CI passed (7 of 7), both
+layouts rebuilt byte for byte, `make signoff` passed every level, and both release runs gave SIGNOFF PASS
+(29 and 30 checks passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). The commits
+after 5353872 change only README.md and runs/.
 
 ## Targets and results
 
@@ -87,16 +90,21 @@ Closed:
   kit's capacitance, and signed off with placement, pins, outline and clock tree frozen (eco-so-3, SIGNOFF
   PASS) ([runs/eco.rst](runs/eco.rst)).
 - `make signoff` over every level, and the hand-off views of both layouts ([doc/integration.rst](doc/integration.rst)).
+- Release 1.0 (release-1, [runs/release.rst](runs/release.rst)): from a clean clone of 5353872, CI, every level
+  of sign-off, the hand-off views and `signoff run --release` on both configurations, all passing.
 
 Open:
 
-- The release run (release-1) of this commit is recorded in [runs/release.rst](runs/release.rst) once it has run.
 - Hold at FF is thin: +10.0 ps on the frozen layout and +12.4 ps after the ECO. The ECO's setup slack is
   +32.8 ps at sign-off, down from +105.1 ps, because each rebuilt function adds a gate level and the late
   kit's wires are slower.
+- The ECO's branch that moves an SL flop, latch or clock gate to the L flavour has not run, since no layout of
+  this flow holds an SL cell. The ECO's own extraction reads setup 27.5 ps below sign-off, and it counts 30,563
+  rerouted nets where the frozen check counts 32,082; neither difference was traced ([runs/eco.rst](runs/eco.rst)).
 - Of the 2,781 hold cells, 983 protect flops behind input ports, whose minimum input delay of 0 at the mean
   clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
-  Neither class has a fix at its cause that does not cost setup ([runs/closure.rst](runs/closure.rst)).
+  Neither was fixed at its cause: the port budget is the specification's, and clocking the macros one level
+  earlier (hold-2) added more hold cells than it saved ([runs/closure.rst](runs/closure.rst)).
 - The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk needed
   2,479 more hold cells for no gain in slack ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
 - The mutant bar over all modules is met with one mutant to spare.

@@ -182,6 +182,7 @@ power at SS (mW)                       143.9            143.7
 Not run
 -------
 
-Each trial is one run. The spread of hold counts and slack between runs of nearby settings was not measured,
+The bar on delay cells outside hold repair rests on what the cells are for, not on a run of this block:
+cells-1 let synthesis place 16 of them as buffers, and no run measured what that costs. Each trial is one run. The spread of hold counts and slack between runs of nearby settings was not measured,
 and the floorplan trials were not carried past global route. Hold-1 and hold-2 were not run through the scan
 shift simulation or the equivalence check, which route-11 passed in signoff-6 and its own checks.

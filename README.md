@@ -105,6 +105,8 @@ Open:
   clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
   Neither was fixed at its cause: the port budget is the specification's, and clocking the macros one level
   earlier (hold-2) added more hold cells than it saved ([runs/closure.rst](runs/closure.rst)).
+- The delay cells stay barred outside hold repair for what they are for, without a run of this block that
+  shows the cost of allowing them ([runs/closure.rst](runs/closure.rst)).
 - The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk needed
   2,479 more hold cells for no gain in slack ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
 - The mutant bar over all modules is met with one mutant to spare.

@@ -23,7 +23,8 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64} {
 
 # cells kept out of the netlist
 # DFFHQx4, the negative-edge flops and the latches have no scan twin among the SDFH cells that the layout swaps
-# in, and scan flops come only from that swap. Delay cells are left to hold repair. Fractional drives are
+# in, and scan flops come only from that swap. Delay cells are left to hold repair: allowed everywhere, the
+# repairs placed 2,290 of them as buffers and the layout lost 23 ps of setup slack. Fractional drives are
 # allowed: with them the full layout had 6% less cell area and 20 ps more setup slack at the same power,
 # and the router left no marker.
 set_dont_use {HB*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*}

@@ -791,7 +791,8 @@ each for a cause that a run of this block showed:
   twin among the ``SDFH`` flops that the layout swaps in
 * in synthesis, the scan flops themselves, which come only from that swap
 * the ``HB`` delay cells outside hold repair, where one delay cell replaces
-  several buffers at a macro input
+  several buffers at a macro input. Allowed in every repair (hb-1), they went
+  in as 2,290 buffers and cost 23 ps of setup slack
 
 The installed platform bars every fractional drive, for routing congestion in
 general. Route-7 was built with that bar, and cells-1 is the same RTL and flow

@@ -48,6 +48,8 @@ eco-so-3   e8976cc  ECO sign-off    +32.8           0       +36.4 / +12.4       
 release-0  6b760cd  stopped
 release-1  5353872  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
 release-1  5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+hb-1       trial    GDS             +75.7           0       +34.4 / +13.1  0         0    50,796
+route-12   HEAD     GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -89,7 +91,10 @@ ECO and a partial sign-off of it on cells-1, eco-3 is ``make eco`` on route-11 a
 sign-off on the late kit, SIGNOFF PASS, all recorded in `Late kit and ECO`_. Release-1 is release 1.0, every
 level from a clean clone of commit 5353872 to ``signoff run --release`` on the layout (first row) and the ECO
 (second row), and release-0 an earlier attempt that stopped on a fault of the make rules, both in `Release
-1.0`_. Overflow in those rows counts gcell
+1.0`_. Hb-1 is a trial of route-11's commit with the delay cells allowed in every repair (`Closure on
+the cell list`_). Route-12 is ``make layout`` after the comments beside the bars in the synthesis script and
+the layout settings gave hb-1's figures: it rebuilt route-11 byte for byte (the final DEF and netlist have the
+same MD5 sums), and ``make eco`` on it rebuilt eco-3 byte for byte. Overflow in those rows counts gcell
 edges short of real tracks, as above; the record also gives the edges over capacity.
 
 Records

@@ -59,6 +59,22 @@ drives were allowed (commits 8f60938 and 4054871). The bars that stay have cause
 swap, and delay cells are kept for hold repair. SLVT stays unused, since setup is met by over 100 ps at SS
 with LVT and RVT.
 
+The bar on delay cells outside hold repair was judged by hb-1, route-11's commit (b110df2) with the delay cells
+allowed in synthesis and in every repair, built with ``make layout`` at 8 threads. The repairs placed 2,290
+delay cells that are not hold cells, against 585 in route-11, and setup at SS fell from +98.5 to +75.7 ps on
+the flow's own extraction (+68.9 against +104.5 ps after the clock tree), for 348 fewer cells. The bar stays,
+with that cause written beside it.
+
+=================================  ===========  ===========
+figure                             route-11     hb-1
+=================================  ===========  ===========
+placed cells                       51,144       50,796
+hold cells                         2,781        2,830
+delay cells outside hold repair    585          2,290
+setup at SS, flow (ps)             +98.5        +75.7
+hold at FF, flow (ps)              +13.0        +13.1
+=================================  ===========  ===========
+
 Hold cells by cause
 -------------------
 
@@ -182,7 +198,6 @@ power at SS (mW)                       143.9            143.7
 Not run
 -------
 
-The bar on delay cells outside hold repair rests on what the cells are for, not on a run of this block:
-cells-1 let synthesis place 16 of them as buffers, and no run measured what that costs. Each trial is one run. The spread of hold counts and slack between runs of nearby settings was not measured,
+Each trial is one run. The spread of hold counts and slack between runs of nearby settings was not measured,
 and the floorplan trials were not carried past global route. Hold-1 and hold-2 were not run through the scan
 shift simulation or the equivalence check, which route-11 passed in signoff-6 and its own checks.

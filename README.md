@@ -23,7 +23,8 @@ clean clone of the release commit with an empty home folder and an empty `build/
 `make handoff eco-handoff`, and `signoff run --release` on both configurations. CI passed (7 of 7), both
 layouts rebuilt byte for byte, `make signoff` passed every level, and both release runs gave SIGNOFF PASS
 (29 and 30 checks passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). The commits
-after 5353872 change only README.md and runs/.
+after 5353872 change README.md, runs/ and the comments beside the cell bars in the synthesis script and the
+layout settings; `make layout` and `make eco` after them rebuilt both layouts byte for byte (route-12).
 
 ## Targets and results
 
@@ -105,8 +106,6 @@ Open:
   clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
   Neither was fixed at its cause: the port budget is the specification's, and clocking the macros one level
   earlier (hold-2) added more hold cells than it saved ([runs/closure.rst](runs/closure.rst)).
-- The delay cells stay barred outside hold repair for what they are for, without a run of this block that
-  shows the cost of allowing them ([runs/closure.rst](runs/closure.rst)).
 - The clock tree of clk_core is the tree builder's own, from the north-centre pin. A scripted trunk needed
   2,479 more hold cells for no gain in slack ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
 - The mutant bar over all modules is met with one mutant to spare.

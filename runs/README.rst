@@ -49,7 +49,7 @@ release-0  6b760cd  stopped
 release-1  5353872  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
 release-1  5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
 hb-1       trial    GDS             +75.7           0       +34.4 / +13.1  0         0    50,796
-route-12   HEAD     GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+route-12   f7b3c05  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described

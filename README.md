@@ -67,8 +67,9 @@ is needed.
 The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two cases of the second review
 (DR-13 and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change
 needs a reason from a report, a review or a failing test, named in its commit message. The layout is frozen
-for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off or
-the documents, and `make layout` at the release commit rebuilds route-11 byte for byte (release-1).
+for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off,
+comments or the documents, and `make layout` at the release commit and after rebuilds route-11 byte for byte
+(release-1, route-12).
 
 Closed:
 

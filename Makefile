@@ -4,6 +4,8 @@ FUNC_SDC := constraints/fennec_l2s_func.sdc
 SHIFT_SDC := constraints/fennec_l2s_shift.sdc
 NETLIST := $(BUILD)/synth/fennec_l2s.v
 CHECK_SDC ?= $(FUNC_SDC)
+# a grade's settings and kit, which every stage reads
+GRADE_DEPS ?=
 
 include tools/tools.mk
 include mk/checks.mk
@@ -11,6 +13,7 @@ include mk/ci.mk
 include model/murphi/model.mk
 include mk/kit.mk
 include mk/eco.mk
+include mk/grade_1g.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 
@@ -32,13 +35,13 @@ $(BUILD)/%.stamp: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-$(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk
-$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
+$(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_DEPS)
+$(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk $(GRADE_DEPS)
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
+$(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
+$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
+$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/stream.py
 $(BUILD)/equivalence.stamp: $(NETLIST) $(RTL_FILES) tools/tools.mk
 $(BUILD)/layout_equivalence.stamp: $(NETLIST) $(BUILD)/final.def tools/tools.mk

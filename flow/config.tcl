@@ -21,7 +21,13 @@ foreach macro $macro_masters { lappend lef_files $platform/lef/$macro.lef }
 # fractional drives that the platform bars are allowed, as in synthesis.
 set dont_use_cells {HB*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
 
+# layer RC for estimates and the rules for extraction
+set rc_setup $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
+
 # floorplan
+# An empty core size is taken from the utilization and the aspect ratio.
+set core_size {}
 set utilization 0.52
 set aspect_ratio 1.6
 set site_width 0.054
@@ -101,3 +107,6 @@ set fill_cells {}
 foreach vt {R L} {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${size}_ASAP7_75t_$vt }
 }
+
+# a grade's own settings, read last
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} { source $::env(GRADE_TCL) }

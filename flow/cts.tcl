@@ -7,7 +7,7 @@ foreach liberty $liberty_files { read_liberty -corner slow $liberty }
 foreach liberty $fast_liberty_files { read_liberty -corner fast $liberty }
 read_db $build_dir/placed.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source $rc_setup
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -9,7 +9,7 @@ read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $rc_setup
 set_thread_count $route_threads
 
 # fill every row
@@ -33,7 +33,7 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
 report_stage final

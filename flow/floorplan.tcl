@@ -27,15 +27,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# outline at the target utilization, taps included
+# outline at the target utilization, taps included, unless the core size is given
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / 1e6}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-    set core_height [expr {$core_width / $aspect_ratio}]
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
     set taps [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+        set core_height [expr {$core_width / $aspect_ratio}]
+        set taps [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
+        set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+    }
 }
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]

@@ -9,7 +9,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $rc_setup
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers

@@ -4,7 +4,7 @@ foreach lef $lef_files { read_lef $lef }
 foreach liberty $liberty_files { read_liberty $liberty }
 read_db $build_dir/floorplan.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source $rc_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

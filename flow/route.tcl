@@ -9,7 +9,7 @@ read_db $build_dir/grouted.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $rc_setup
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
 
@@ -20,7 +20,6 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Fast-corner hold moves by a few ps from global routes to extraction, so the routed design is repaired again on its own parasitics.
 # Only the ends under the margin get cells. Unasked, the repair also padded the ends near it: 1,411 cells for one end 0.1 ps short.
-set rc_rules $platform/rcx_patterns.rules
 source $::env(ROUTED_REPAIR_TCL)
 check_antennas -report_file $build_dir/route_antennas.rpt
 set drc_report $build_dir/route_drc.rpt

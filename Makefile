@@ -73,11 +73,12 @@ $(BUILD)/final.def: $(BUILD)/finish.stamp
 # the macros have no layout in the kit, so they stay empty boxes of their own name
 # $(1) DEF, $(2) GDS
 PYTHON_EXE ?= python3
+STREAM_FLAVOURS ?= L R
 define run_stream
 $(PYTHON_EXE) flow/stream.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) \
+  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(STREAM_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef fakeregfile_64x64.lef)) \
-  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds)) \
+  $(addprefix --gds ,$(foreach vt,$(STREAM_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)) \
   --allow-empty '^fake(ram|regfile)' --out $(2) > $(2:.gds=.stream.log) 2>&1 || (tail -20 $(2:.gds=.stream.log); exit 1)
 grep '^stream:' $(2:.gds=.stream.log)
 endef

@@ -1,14 +1,4 @@
-# modes, macros, ports, crossings and power: the same for the sign-off of the layout and of its ECO
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fennec_l2s_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fennec_l2s_shift.sdc"]
-
+# macros, the ports without a budget, crossings and power: the same for both grades, the layout's sign-off and its ECO's
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
@@ -34,48 +24,6 @@ load_ff = 4
 
 [[timing.port]]
 name = "test_mode"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# scan ports in the functional mode, timed like the memory side
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# functional ports in the shift mode keep their functional budgets
-[[timing.port]]
-name = "req_*"
-modes = ["shift"]
-input_ns = [0.0, 0.812]
-output_ns = [0.0, 0.812]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "resp_*"
-modes = ["shift"]
-input_ns = [0.0, 0.812]
-output_ns = [0.0, 0.812]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "mem_*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "ring_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

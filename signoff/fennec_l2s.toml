@@ -1,4 +1,4 @@
-include = ["signoff/fennec_l2s.limits.toml", "signoff/fennec_l2s.common.toml"]
+include = ["signoff/fennec_l2s.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s.clocking.toml"]
 
 [files]
 synth = "build/flow/synth/fennec_l2s.v"

@@ -1,0 +1,33 @@
+include = ["signoff/fennec_l2s_1g.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s_1g.clocking.toml"]
+
+# the 1 GHz grade, built on the late kit from synthesis on
+[files]
+synth = "build/flow_1g/synth/fennec_l2s.v"
+def = "build/flow_1g/final.def"
+gds = "build/flow_1g/final.gds"
+
+# The late kit's Liberty holds no banned cell. The 250407 release of SIMPLE_RVT_FF is left out, because the
+# 211120 name links to it.
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+# Outline, pins and pin order are held to release 1.0, so that the chip can place either grade in the same spot.
+# Placement, the clock tree and the logic are left out: the grade is synthesized again at its own period on the
+# late kit, so every standard cell, clock buffer and gate is new, and the equivalence check proves the function
+# against the RTL.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1 GHz grade keeps release 1.0's outline, pins and pin order (route-11's final DEF), and is placed, clocked and synthesized anew"

@@ -102,3 +102,9 @@ for corner in SS TT FF; do \
   $(LAYOUT_ENV) CORNER=$$corner laypnr -exit flow/handoff.tcl > $(BUILD)/handoff/$$corner.log 2>&1 || { tail -20 $(BUILD)/handoff/$$corner.log; exit 1; }; \
 done
 endef
+
+# setup slack by path class on one stage's database: laypnr runs flow/path_classes.tcl
+define run_path_classes
+$(LAYOUT_ENV) STAGE=$(1) laypnr -exit flow/path_classes.tcl > $(BUILD)/classes_$(1).log 2>&1 || (tail -20 $(BUILD)/classes_$(1).log; exit 1)
+grep '^classes ' $(BUILD)/classes_$(1).log
+endef

@@ -124,3 +124,9 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.def flow/handoff.tcl
 	$(run_handoff)
 	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/handoff/
 	ls $(BUILD)/handoff
+
+# setup slack by path class, at placement and on the final layout
+.PHONY: path-classes
+path-classes: $(BUILD)/placed.odb $(BUILD)/final.def
+	$(call run_path_classes,placed)
+	$(call run_path_classes,final)

@@ -8,3 +8,6 @@ GRADE_1G_VARS = BUILD=$(GRADE_1G) FUNC_SDC=constraints/fennec_l2s_1g_func.sdc SH
 
 synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory $(@:-1g=) $(GRADE_1G_VARS)
+
+path-classes-1g: kit
+	$(GRADE_1G_ENV) $(MAKE) --no-print-directory path-classes $(GRADE_1G_VARS)

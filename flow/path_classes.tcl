@@ -1,0 +1,54 @@
+source [file dirname [info script]]/config.tcl
+
+# setup slack by path class, at the slow corner, on one stage's database
+set stage $::env(STAGE)
+foreach lef $lef_files { read_lef $lef }
+foreach liberty $liberty_files { read_liberty $liberty }
+read_db $build_dir/$stage.odb
+if {$stage ne "placed"} { set ::clock_tree_built 1 }
+read_sdc $func_sdc
+source $rc_setup
+if {$stage eq "placed"} {
+    estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/final.spef
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
+
+proc registers {pattern} {
+    get_cells -quiet -filter "is_sequential == true" $pattern
+}
+set macros [get_cells {u_bank*.u_*.u_macro u_*_buffer.u_rf*.u_macro}]
+set bank_data [get_cells {u_bank*.u_data*.u_macro}]
+set crossbar_inputs [get_ports {req_valid req_opcode[*] req_addr[*] req_tag[*] req_mask[*] req_data[*] resp_credit}]
+set crossbar_outputs [get_ports {req_credit resp_valid resp_status[*] resp_tag[*] resp_data[*]}]
+set memory_inputs [get_ports {mem_req_ready mem_fill_valid mem_fill_id[*] mem_fill_data[*]}]
+set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr[*] mem_req_id[*] mem_req_data[*] mem_fill_ready}]
+set select_state [registers {u_queue*.valid* u_queue*.in_flight* u_queue*.issued* u_queue*.dependency* u_queue*.wait_* u_select.*}]
+
+# class, then the arguments of find_timing_paths
+set classes [list \
+    room_flag [list -to [registers u_mem_if.mem_room*]] \
+    select_loop [list -from $select_state -to [registers {u_queue* u_select.* u_bank*.s2_*}]] \
+    crossbar_inputs [list -from $crossbar_inputs] \
+    crossbar_outputs [list -to $crossbar_outputs] \
+    memory_inputs [list -from $memory_inputs] \
+    memory_outputs [list -to $memory_outputs] \
+    bank_data_to_return [list -from $bank_data -to [get_cells {u_return_buffer.*}]] \
+    from_macros [list -from $macros] \
+    to_macros [list -to $macros] \
+    all [list] \
+]
+foreach {class arguments} $classes {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
+    if {[llength $paths] == 0} { error "path classes: no path in class $class" }
+    set path [lindex $paths 0]
+    set points [get_property $path points]
+    set start [get_full_name [get_property [lindex $points 0] pin]]
+    set end [get_full_name [get_property [lindex $points end] pin]]
+    puts [format "classes %s %s slack %.1f levels %d from %s to %s" $stage $class [get_property $path slack] \
+        [expr {[llength $points] / 2}] $start $end]
+}

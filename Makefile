@@ -2,6 +2,9 @@ BUILD := build/flow
 RTL_FILES := rtl/l2s_pkg.sv $(filter-out rtl/l2s_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/fennec_l2s_func.sdc
 SHIFT_SDC := constraints/fennec_l2s_shift.sdc
+# The hand-off script takes its mode from SHIFT_SDC in the environment, so only the shift session may see it,
+# also when a grade gives it on the command line.
+unexport SHIFT_SDC
 NETLIST := $(BUILD)/synth/fennec_l2s.v
 CHECK_SDC ?= $(FUNC_SDC)
 # a grade's settings and kit, which every stage reads
@@ -120,7 +123,10 @@ doc/images/fennec_l2s.png: $(ECO)/eco.def flow/image.tcl
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the resolved constraints
 .PHONY: handoff
+HANDOFF_VIEWS := fennec_l2s.lef fennec_l2s.v fennec_l2s_func.sdc fennec_l2s_shift.sdc fennec_l2s_ss.lib fennec_l2s_tt.lib fennec_l2s_ff.lib
+
 handoff: $(BUILD)/final.gds $(BUILD)/final.def flow/handoff.tcl
 	$(run_handoff)
+	@for view in $(HANDOFF_VIEWS); do test -s $(BUILD)/handoff/$$view || { echo "handoff: no $$view written"; exit 1; }; done
 	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/handoff/
 	ls $(BUILD)/handoff

@@ -15,6 +15,14 @@ if {[info exists ::env(KIT_DIR)]} {
     set corner_liberty [kit_files $corner_liberty $::env(KIT_DIR)]
 }
 
+# A slow-corner list that the name map cannot turn would give every corner the slow delays, so stop on it.
+foreach liberty $corner_liberty {
+    set name [file tail $liberty]
+    if {[string match asap7sc7p5t_* $name] && ![string match *_${corner}_nldm_* $name]} {
+        error "$name is not a library of the $corner corner"
+    }
+}
+
 foreach lef $lef_files { read_lef $lef }
 foreach liberty $corner_liberty { read_liberty $liberty }
 read_db $build_dir/$layout.odb

@@ -4,7 +4,7 @@ GRADE_1G_ENV = GRADE_TCL=flow/grade_1g.tcl KIT_DIR=$(KIT) SYNTH_LIBERTY_DIR=$(KI
 GRADE_1G_VARS = BUILD=$(GRADE_1G) FUNC_SDC=constraints/fennec_l2s_1g_func.sdc SHIFT_SDC=constraints/fennec_l2s_1g_shift.sdc STREAM_FLAVOURS="L R SL" \
   GRADE_DEPS="flow/grade_1g.tcl $(KIT)/inputs.sha256 $(KIT)/dont_use.txt"
 
-.PHONY: synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g
+.PHONY: synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g handoff-1g
 
-synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g: kit
+synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g handoff-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory $(@:-1g=) $(GRADE_1G_VARS)

@@ -5,6 +5,9 @@ CHECK_DEF ?= build/flow/placed.def
 CHECK_NETLIST ?= build/flow/placed.v
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 XCHECK_RTL ?= $(RTL_FILES)
+# a grade's limits, settings and frozen outline
+FLOORPLAN_OPTIONS ?=
+CELLS_OPTIONS ?=
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := tb/macros/fakeram7_256x256.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeregfile_64x64.sv
 
@@ -19,12 +22,12 @@ checks: check-floorplan check-cells scan-sim xcheck
 # layout checks
 check-floorplan:
 	@mkdir -p $(CHECKS)
-	@scripts/check_floorplan --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) > $(CHECKS)/floorplan.txt 2>&1; \
+	@scripts/check_floorplan --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) $(FLOORPLAN_OPTIONS) > $(CHECKS)/floorplan.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/floorplan.txt; exit $$status
 
 check-cells:
 	@mkdir -p $(CHECKS)
-	@scripts/check_cells --def $(CHECK_DEF) > $(CHECKS)/cells.txt 2>&1; \
+	@scripts/check_cells --def $(CHECK_DEF) $(CELLS_OPTIONS) > $(CHECKS)/cells.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/cells.txt; exit $$status
 
 # hold cells of the routed layout by the endpoint they protect, and the stage that placed them

@@ -20,7 +20,7 @@ def read_settings(path, names):
     values = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+            match = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
             if match and match.group(1) in names:
                 values[match.group(1)] = match.group(2)
     missing = [name for name in names if name not in values]
@@ -115,6 +115,7 @@ class Def:
         self.pins = {}
         self.blockages = []
         self.net_layers = {}
+        self.special_wires = {}
         self.counts = {}
 
 
@@ -144,7 +145,7 @@ def points(words):
     return values
 
 
-def read_def(path):
+def read_def(path, special_wires=False):
     need_file(path)
     with open(path) as handle:
         text = handle.read()
@@ -160,7 +161,7 @@ def read_def(path):
             if not words:
                 continue
         if section is not None:
-            read_entry(design, section, words, path)
+            read_entry(design, section, words, path, special_wires)
             continue
         head = words[0]
         if head in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS", "GCELLGRID"):
@@ -187,7 +188,7 @@ def read_def(path):
                 raise ReadError(f"{path}: section {head} is empty")
             section = head
             if len(words) > 2:
-                read_entry(design, section, words[2:], path)
+                read_entry(design, section, words[2:], path, special_wires)
         elif head == "END" and words[1:2] == ["DESIGN"]:
             seen_end = True
             break
@@ -208,10 +209,14 @@ def read_def(path):
     return design
 
 
-def read_entry(design, section, words, path):
+def read_entry(design, section, words, path, special_wires=False):
     if words[0] == "END":
         return
     if section == "PROPERTYDEFINITIONS":
+        return
+    if section == "SPECIALNETS" and special_wires and words[0] == "-":
+        design.counts[section + " read"] += 1
+        design.special_wires[words[1]] = read_special_wires(words, path)
         return
     if section in ("VIAS", "SPECIALNETS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "FILLS"):
         if words[0] == "-":
@@ -236,7 +241,7 @@ def read_entry(design, section, words, path):
     elif section == "PINS":
         name = words[1]
         entry = {"net": None, "direction": None, "use": None, "layer": None, "box": None,
-                 "status": None, "x": None, "y": None, "orient": None}
+                 "status": None, "x": None, "y": None, "orient": None, "shapes": []}
         index = 2
         while index < len(words):
             word = words[index]
@@ -247,10 +252,19 @@ def read_entry(design, section, words, path):
                 entry["direction"] = following
             elif word == "USE":
                 entry["use"] = following
-            elif word == "LAYER" and entry["layer"] is None:
-                entry["layer"] = following
+            elif word == "LAYER":
                 corners = points(words[index + 2:index + 10])
-                entry["box"] = [int(value) for corner in corners[:2] for value in corner]
+                box = [int(value) for corner in corners[:2] for value in corner]
+                entry["shapes"].append((following, tuple(box)))
+                if entry["layer"] is None:
+                    entry["layer"] = following
+                    entry["box"] = box
+            elif word == "POLYGON":
+                end = index + 2
+                while end < len(words) and words[end] == "(":
+                    end += 4
+                corners = points(words[index + 2:end])
+                entry["shapes"].append((following, tuple(int(value) for corner in corners for value in corner)))
             elif word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
                 entry["status"] = word
                 entry["x"], entry["y"] = int(words[index + 2]), int(words[index + 3])
@@ -277,6 +291,45 @@ def read_entry(design, section, words, path):
             if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and index + 1 < len(words):
                 layers.add(words[index + 1])
         design.net_layers[name] = layers
+
+
+def read_special_wires(words, path):
+    # ROUTED, FIXED, COVER or NEW opens a wire: layer, width, options, then points and vias
+    wires = []
+    wire = None
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW") and (word == "NEW" or words[index - 1] == "+"):
+            if index + 2 >= len(words):
+                raise ReadError(f"{path}: special net {words[1]} wire cut short")
+            wire = {"layer": words[index + 1], "width": words[index + 2], "shape": None, "points": []}
+            wires.append(wire)
+            index += 3
+        elif word == "(" and wire is not None:
+            end = words.index(")", index)
+            values = words[index + 1:end]
+            if len(values) < 2:
+                raise ReadError(f"{path}: special net {words[1]} point '{' '.join(values)}' not understood")
+            previous = wire["points"][-1] if wire["points"] else None
+            point = []
+            for axis, value in enumerate(values[:2]):
+                if value == "*":
+                    if previous is None:
+                        raise ReadError(f"{path}: special net {words[1]} repeats a coordinate at its first point")
+                    point.append(previous[axis])
+                else:
+                    point.append(int(value))
+            wire["points"].append(tuple(point))
+            index = end + 1
+        elif word == "SHAPE" and wire is not None:
+            wire["shape"] = words[index + 1]
+            index += 2
+        elif word in ("RECT", "POLYGON", "VIRTUAL") and words[index - 1] == "+":
+            raise ReadError(f"{path}: special net {words[1]} has a {word}, which is not read")
+        else:
+            index += 1
+    return [(wire["layer"], int(wire["width"]), wire["shape"], tuple(wire["points"])) for wire in wires]
 
 
 def transform(box, orient, width, height):

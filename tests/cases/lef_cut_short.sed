@@ -1,0 +1,2 @@
+# the LEF cut off after its pins
+/^  OBS/,$d

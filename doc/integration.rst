@@ -150,6 +150,13 @@ frozen layout, signed off on the installed kit, to ``build/flow/handoff``.
 The two sets have the same ports, pins, outline and macro places, and differ
 in the cells that the ECO edited and in the kit that their timing belongs to.
 
+The 1 GHz grade's views are written by ``make handoff-1g`` to
+``build/flow_1g/handoff`` under the same names. They come from the grade's
+own layout on the late kit, with its constraints at the 1,000 ps period and
+the late kit's Liberty at each corner. ``make lef-compare-1g`` fails unless
+the grade's LEF has the 800 MHz block's size, class, origin and every pin's
+direction, use, layer and shapes, so either grade fits the same spot.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 30 28 30

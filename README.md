@@ -123,6 +123,7 @@ Open:
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
 | `make signoff` | every level: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`; the exit status covers them all |
 | `make handoff` | the hand-off views of the frozen layout under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
+| `make handoff-1g` | the same views of the 1 GHz grade under `build/flow_1g/handoff`, with its own constraints and the late kit's Liberty. `make lef-compare-1g` compares its LEF with the 800 MHz block's |
 | `make kit` | the late kit under `build/kit`, built from the installed one, which `make check-kit` compares it with |
 | `make eco` | the ECO on the frozen routed database with the late kit, under `build/eco` |
 | `make eco-moved` | rewrites `signoff/fennec_l2s_eco.moved.toml`, the frozen check's list of cells that the ECO moved, from the ECO's change list |
@@ -130,6 +131,7 @@ Open:
 | `make eco-handoff` | the hand-off views of the ECO's layout under `build/eco/handoff`, with Liberty on the late kit |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make checks` | the floorplan, cell, scan-shift and four-state checks |
+| `make checks-1g` | the 1 GHz grade's checks on its routed layout under `build/flow_1g`. Die, core, signal pins and M9 supply straps must be those of route-11, the other floorplan and scan rules still apply, SLVT stays within the specification's 25% of cells with no SLVT flop, latch or clock gate, every chain shifts, and no cell that the late kit bans is used. `make check-1g-cases` feeds each rule a bad input |
 | `make hold-classes` | the routed layout's hold cells by the endpoint they protect |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,

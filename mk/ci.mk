@@ -1,7 +1,7 @@
 CI := build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit
+.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g
 
 # each step records its own verdict, so that one failure does not hide the others
 ci:
@@ -13,6 +13,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early && touch $(CI)/early.passed || touch $(CI)/early.failed
 	-@$(MAKE) --no-print-directory ci-floorplan && touch $(CI)/floorplan.passed || touch $(CI)/floorplan.failed
 	-@$(MAKE) --no-print-directory ci-kit && touch $(CI)/kit.passed || touch $(CI)/kit.failed
+	-@$(MAKE) --no-print-directory ci-1g && touch $(CI)/grade_1g.passed || touch $(CI)/grade_1g.failed
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -40,6 +41,12 @@ ci-floorplan: check-floorplan check-cells
 
 # the late kit, built from the installed one and compared with it
 ci-kit: check-kit
+
+# the 1 GHz grade: its lock, synthesis and placement held to its constraints, and its early sign-off
+ci-1g: kit
+	signoff run signoff/fennec_l2s_1g.toml --only lock -j $(CI_CORES) --out build/signoff/ci-1g-lock
+	$(GRADE_1G_ENV) $(MAKE) --no-print-directory check-placed $(GRADE_1G_VARS)
+	signoff run signoff/fennec_l2s_1g.toml --early $(GRADE_1G)/placed.def -j $(CI_CORES) --out build/signoff/ci-1g-early
 
 # the whole sign-off, every level from a clean checkout: the layout, its sign-off and the project's own checks,
 # then the late kit and its check, the ECO, the ECO's sign-off and its own check

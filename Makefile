@@ -132,7 +132,9 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.def flow/handoff.tcl
 	ls $(BUILD)/handoff
 
 # setup slack by path class, at placement and on the final layout
+# CLASS_SPEF times the final layout on another extraction, such as sign-off's parasitics/SS.spef.
+CLASS_SPEF ?=
 .PHONY: path-classes
 path-classes: $(BUILD)/placed.odb $(BUILD)/final.def
 	$(call run_path_classes,placed)
-	$(call run_path_classes,final)
+	SPEF=$(CLASS_SPEF) $(call run_path_classes,final)

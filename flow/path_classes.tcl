@@ -11,8 +11,11 @@ source $rc_setup
 if {$stage eq "placed"} {
     estimate_parasitics -placement
 } elseif {$stage eq "final"} {
+    # the layout's own extraction, or another one such as sign-off's
+    set spef $build_dir/final.spef
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} { set spef $::env(SPEF) }
     set_propagated_clock [all_clocks]
-    read_spef $build_dir/final.spef
+    read_spef $spef
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing

@@ -38,7 +38,8 @@ $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/pl
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
 $(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS)
-$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS)
+$(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl flow/extract.tcl tools/tools.mk \
+  $(LAYOUT_HOOKS)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/stream.py
 $(BUILD)/equivalence.stamp: $(NETLIST) $(RTL_FILES) tools/tools.mk
 $(BUILD)/layout_equivalence.stamp: $(NETLIST) $(BUILD)/final.def tools/tools.mk

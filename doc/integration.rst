@@ -183,7 +183,8 @@ in the cells that the ECO edited and in the kit that their timing belongs to.
      - the macros' typical-only timing views stand in at every corner, so
        paths through a macro are estimates; functional mode only
    * - SPEF
-     - ``final.spef``, ``eco.spef``
+     - ``final.spef``, ``eco.spef``, extracted by OpenROAD from the DEF as
+       sign-off extracts it
      - the installed kit's extraction rules and the late kit's; ASAP7 has one
        rule set, which every Liberty corner uses
      - no separate minimum and maximum extraction

@@ -267,12 +267,17 @@ puts "eco banned instances at the start [llength $found]"
 
 # timing at the late kit's capacitance
 # A layout with banned cells cannot be timed on the late kit, whose Liberty lacks them, so it is timed after
-# its edits are routed.
-proc time_layout {stage label} {
+# its edits are routed. Until its DEF is written it is timed on the router's own extraction, on which the
+# routed repair also acts, and the final figures are taken on the DEF as sign-off extracts it.
+proc time_layout {stage label {def ""}} {
     global kit_dir build_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/$stage.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/$stage.spef }
+    if {$def eq ""} {
+        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        write_spef $build_dir/$stage.spef
+        foreach corner {slow fast} { read_spef -corner $corner $build_dir/$stage.spef }
+    } else {
+        read_extraction $def $build_dir/$stage.spef $kit_dir/setRC.tcl $kit_dir/rcx_patterns.rules
+    }
     report_stage $stage
     set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0] slack]
     set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack] 0] slack]
@@ -484,4 +489,4 @@ write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 write_verilog $build_dir/eco.v
 
-time_layout eco end
+time_layout eco end $build_dir/eco.def

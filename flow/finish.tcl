@@ -28,12 +28,9 @@ set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "final wiring faults $opens antenna violations $antennas router markers $markers"
 
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+read_extraction $build_dir/final.def $build_dir/final.spef $platform/setRC.tcl $platform/rcx_patterns.rules
 report_stage final

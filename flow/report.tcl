@@ -38,3 +38,18 @@ proc report_stage {stage} {
     report_clock_skew -digits 1 > $build_dir/${stage}_skew.rpt
     report_cell_usage > $build_dir/${stage}_cells.rpt
 }
+
+set extract_script [file normalize [file dirname [info script]]/extract.tcl]
+
+# parasitics of a written DEF, extracted in OpenROAD as sign-off extracts them, read at both corners
+# The router's own extraction reads about 7% more wire capacitance from the same rules, which put the ECO's
+# setup slack 27.5 ps below sign-off's. The constraints are read again on these parasitics, because the SDC
+# refers each port delay to the register nearest the mean clock arrival, which it measures as it is read.
+proc read_extraction {def spef rc_setup rc_rules} {
+    global extract_script func_sdc
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef RC_SETUP=$rc_setup RC_RULES=$rc_rules \
+        openroad -no_init -no_splash -exit $extract_script >& [file rootname $spef]_extract.log
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+}

@@ -9,7 +9,7 @@ include tools/eco.mk
 eco: $(ECO)/eco.gds $(ECO)/removed/views.txt
 
 # The ECO runs again when the frozen layout, the late kit or its own scripts change in content.
-$(ECO)/eco.stamp: $(ECO_START) $(KIT)/inputs.sha256 $(KIT)/README.txt eco/eco.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
+$(ECO)/eco.stamp: $(ECO_START) $(KIT)/inputs.sha256 $(KIT)/README.txt eco/eco.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl flow/extract.tcl \
   $(FUNC_SDC) tools/eco.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

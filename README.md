@@ -101,8 +101,12 @@ Open:
   +32.8 ps at sign-off, down from +105.1 ps, because each rebuilt function adds a gate level and the late
   kit's wires are slower.
 - The ECO's branch that moves an SL flop, latch or clock gate to the L flavour has not run, since no layout of
-  this flow holds an SL cell. The ECO's own extraction reads setup 27.5 ps below sign-off, and it counts 30,563
-  rerouted nets where the frozen check counts 32,082; neither difference was traced ([runs/eco.rst](runs/eco.rst)).
+  this flow holds an SL cell. The ECO counts 30,563 rerouted nets where the frozen check counts 32,082, and the
+  difference was not traced ([runs/eco.rst](runs/eco.rst)).
+- The final figures of the layout and the ECO are taken on OpenROAD's extraction, as sign-off's, and agree with
+  it within 0.9 ps. The routed repairs still act on the router's own extraction, which reads 7.1% more wire
+  capacitance than sign-off's, because moving them would change both layouts
+  ([runs/correlation.rst](runs/correlation.rst)).
 - Of the 2,781 hold cells, 983 protect flops behind input ports, whose minimum input delay of 0 at the mean
   clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
   Neither was fixed at its cause: the port budget is the specification's, and clocking the macros one level

@@ -48,8 +48,9 @@ ci-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory check-placed $(GRADE_1G_VARS)
 	signoff run signoff/fennec_l2s_1g.toml --early $(GRADE_1G)/placed.def -j $(CI_CORES) --out build/signoff/ci-1g-early
 
-# the whole sign-off, every level from a clean checkout: the layout, its sign-off and the project's own checks,
-# then the late kit and its check, the ECO, the ECO's sign-off and its own check
+# the whole sign-off, every level of both grades from a clean checkout: the layout, its sign-off and the
+# project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its own check, then
+# the 1 GHz grade's layout, its sign-off and its own checks
 # Each step runs even when an earlier one fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
 .PHONY: signoff
@@ -59,5 +60,6 @@ signoff:
 	signoff run signoff/fennec_l2s.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-1g || status=1; \
 	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

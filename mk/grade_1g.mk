@@ -9,6 +9,16 @@ GRADE_1G_VARS = BUILD=$(GRADE_1G) FUNC_SDC=constraints/fennec_l2s_1g_func.sdc SH
 synth-1g floorplan-1g place-1g cts-1g route-1g layout-1g handoff-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory $(@:-1g=) $(GRADE_1G_VARS)
 
+# the grade's layout, its sign-off on the late kit and its own checks; route-11 is the frozen check's start
+.PHONY: signoff-1g
+signoff-1g: kit
+	status=0; \
+	$(MAKE) --no-print-directory layout-1g || status=1; \
+	$(MAKE) --no-print-directory $(BUILD)/final.def || status=1; \
+	signoff run signoff/fennec_l2s_1g.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g || status=1; \
+	$(MAKE) --no-print-directory checks-1g || status=1; \
+	exit $$status
+
 path-classes-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory path-classes $(GRADE_1G_VARS)
 

@@ -54,4 +54,19 @@ foreach {class arguments} $classes {
     set end [get_full_name [get_property [lindex $points end] pin]]
     puts [format "classes %s %s slack %.1f levels %d from %s to %s" $stage $class [get_property $path slack] \
         [expr {[llength $points] / 2}] $start $end]
+
+    # flavours of the cells on the worst path to each of the class's 200 worst endpoints
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack {*}$arguments] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set inst [get_property $pin instance]
+            if {![get_property $inst is_sequential] && ![get_property $inst is_macro]} { dict set cells [get_full_name $inst] [get_property [get_property $inst liberty_cell] name] }
+        }
+    }
+    set counts [dict create L 0 R 0 SL 0]
+    dict for {name master} $cells { regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour; dict incr counts $flavour }
+    puts [format "flavours %s %s cells %d LVT %d RVT %d SLVT %d" $stage $class [dict size $cells] \
+        [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 }

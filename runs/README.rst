@@ -50,10 +50,16 @@ release-1  5353872  release layout  +105.1          0       +36.3 / +10.0       
 release-1  5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
 hb-1       trial    GDS             +75.7           0       +34.4 / +13.1  0         0    50,796
 route-12   f7b3c05  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
-route-13   3097eb1  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+route-13   38be394  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+route-14   3097eb1  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
 eco-4      3097eb1  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
 corr-1     3097eb1  ECO, slack      +32.8           0       +36.4 / +12.4                 57,909
 corr-2     3097eb1  layout, slack   +105.1          0       +36.3 / +10.0                 51,144
+route-15   5007cc8  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+eco-5      5007cc8  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
+1g-1       0055e25  GDS, 1 GHz      +29.4           0       +30.0 / +13.0  0         0    49,913  53.4%
+1g-so-1    0055e25  whole sign-off  +32.1           0       +29.5 / +10.7            0    49,913  53.4%
+1g-2       5007cc8  GDS, 1 GHz      +31.4           0       +29.5 / +11.3  0         0    49,913  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -101,7 +107,7 @@ the layout settings gave hb-1's figures: it rebuilt route-11 byte for byte (the 
 same MD5 sums), and ``make eco`` on it rebuilt eco-3 byte for byte. Overflow in those rows counts gcell
 edges short of real tracks, as above; the record also gives the edges over capacity.
 
-Route-13 and eco-4 are ``make layout`` and ``make eco`` after the final figures moved to OpenROAD's extraction
+Route-14 and eco-4 are ``make layout`` and ``make eco`` after the final figures moved to OpenROAD's extraction
 of the DEF, which sign-off runs. Both rebuilt route-11 and eco-3 byte for byte, and their figures differ from
 route-12's and eco-3's by the reading alone. Corr-1 and corr-2 are ``signoff run --only slack`` on the ECO and
 the layout of that checkout. All four are recorded in `Correlation with sign-off`_.

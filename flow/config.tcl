@@ -61,6 +61,9 @@ set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 10.8
 set file_strap_pitch 1.8
+# register-file M7 straps, none at pitch 0
+set file_m7_pitch 0
+set file_m7_offset 0
 
 # placement
 set signal_layers M2-M7

@@ -30,3 +30,9 @@ set rc_rules $kit_dir/rcx_patterns.rules
 set core_size {337.446 210.870}
 
 foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${size}_ASAP7_75t_SL }
+
+# power grid
+# Two M7 strap pairs over each register file, for the drop of the grade's larger current. The offset keeps
+# every strap clear of an abutted neighbour's halo, in which the grid generator drops it.
+set file_m7_pitch 4.0
+set file_m7_offset 1.4

@@ -29,6 +29,14 @@ add_pdn_stripe -grid register_files -layer M5 -width $m5_width -spacing $m5_spac
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
+# M7 straps over the register files, where a grade sets their pitch
+# They replace the core M7 straps over the files and shorten the M6 run from each M5 strap to an M7 strap.
+if {$file_m7_pitch > 0} {
+    add_pdn_stripe -grid register_files -layer M7 -width $m7_width -spacing $m7_spacing -pitch $file_m7_pitch -offset $file_m7_offset
+    add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid register_files -layers {M7 M8}
+}
+
 # the SRAMs take the core M5 straps on their M4 supply pins
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}

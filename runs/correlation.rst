@@ -78,7 +78,7 @@ edits are routed, its start-of-run check and both routed repairs still act on th
 because a change there changes what is built. The final step and the ECO each take about 45 s longer, which
 OpenROAD's extraction spends mostly on one thread.
 
-Route-13 (``make layout``, THREADS=8) and eco-4 (``make eco``, THREADS=8) ran with the fix at commit 3097eb1.
+Route-14 (``make layout``, THREADS=8) and eco-4 (``make eco``, THREADS=8) ran with the fix at commit 3097eb1.
 Both rebuilt the released layouts byte for byte, ``final.def`` with MD5 ee192b4f80e7f38d60ff7b9209cf91db and
 ``eco.def`` with d41ddc727be822454c64170b52e0f1d9, and ``final.odb``, ``final.v`` and ``eco.v`` are
 unchanged as well. The stream rewrote ``eco.gds``, which differs from eco-3's in its time stamps alone, and

@@ -43,7 +43,7 @@ $(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(FUNC_SDC) flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb $(FUNC_SDC) flow/config.tcl flow/cts.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
 $(BUILD)/global_route.stamp: $(BUILD)/cts.odb $(FUNC_SDC) flow/config.tcl flow/global_route.tcl flow/report.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
-$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
+$(BUILD)/route.stamp: $(BUILD)/grouted.odb $(FUNC_SDC) flow/config.tcl flow/route.tcl flow/report.tcl flow/extract.tcl tools/tools.mk $(LAYOUT_HOOKS) $(GRADE_DEPS)
 $(BUILD)/finish.stamp: $(BUILD)/routed.odb $(FUNC_SDC) flow/config.tcl flow/finish.tcl flow/report.tcl flow/extract.tcl tools/tools.mk \
   $(LAYOUT_HOOKS) $(GRADE_DEPS)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/stream.py

@@ -105,6 +105,7 @@ set route_threads 8
 # Sign-off read fast-corner hold up to 2.9 ps below the flow's own figure, so the margins keep 13 ps.
 set hold_margin 13
 set routed_hold_margin 13
+set routed_reference 0
 # each threshold flavour has its own fillers, whose implant matches the cells beside them
 set fill_cells {}
 foreach vt {R L} {

@@ -31,6 +31,11 @@ set core_size {337.446 210.870}
 
 foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${size}_ASAP7_75t_SL }
 
+# routing
+# On 1g-3 the port inputs' hold read 13.1 ps in the routed repair and 8.4 ps on the final extraction, because the
+# repair counted the port delays from another reference register.
+set routed_reference 1
+
 # power grid
 # Two M7 strap pairs over each register file, for the drop of the grade's larger current. The offset keeps
 # every strap clear of an abutted neighbour's halo, in which the grid generator drops it.

@@ -20,6 +20,13 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Fast-corner hold moves by a few ps from global routes to extraction, so the routed design is repaired again on its own parasitics.
 # Only the ends under the margin get cells. Unasked, the repair also padded the ends near it: 1,411 cells for one end 0.1 ps short.
+# The port delays count from the register nearest the mean clock arrival, which the constraints pick when they are read.
+# Where routed_reference is set, they are read again on the routed layout's extraction, so that the repair counts from
+# the register that sign-off picks.
+if {$routed_reference} {
+    write_def $build_dir/routed_unrepaired.def
+    read_extraction $build_dir/routed_unrepaired.def $build_dir/routed_unrepaired.spef $rc_setup $rc_rules
+}
 source $::env(ROUTED_REPAIR_TCL)
 check_antennas -report_file $build_dir/route_antennas.rpt
 set drc_report $build_dir/route_drc.rpt

@@ -5,21 +5,22 @@ set stage $::env(STAGE)
 foreach lef $lef_files { read_lef $lef }
 foreach liberty $liberty_files { read_liberty $liberty }
 read_db $build_dir/$stage.odb
-if {$stage ne "placed"} { set ::clock_tree_built 1 }
-read_sdc $func_sdc
 source $rc_setup
+
+# The constraints pick each port delay's reference register when they are read, so they are read on the parasitics.
 if {$stage eq "placed"} {
     estimate_parasitics -placement
 } elseif {$stage eq "final"} {
     # the layout's own extraction, or another one such as sign-off's
     set spef $build_dir/final.spef
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} { set spef $::env(SPEF) }
-    set_propagated_clock [all_clocks]
     read_spef $spef
 } else {
-    set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
 }
+if {$stage ne "placed"} { set ::clock_tree_built 1 }
+read_sdc $func_sdc
+if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 
 proc registers {pattern} {
     get_cells -quiet -filter "is_sequential == true" $pattern

@@ -111,3 +111,9 @@ check-1g-cases: $(CHECKS)/cells/models.f
 	@$(call expect_failure,lef_cut_short,$(LEF_COMPARE) --lef $(CASES)/cut_short.lef,FAIL \(input could not be read\))
 	@$(call expect_failure,lef_missing,$(LEF_COMPARE) --lef $(CASES)/no_such.lef,FAIL \(input could not be read\))
 	@echo "check-1g-cases: PASS (every bad input failed its check)"
+
+# the README's picture of the grade's routed layout
+doc/images/fennec_l2s_1g.png: $(GRADE_1G)/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	RESOLUTION=0.6 $(call run_picture,$(GRADE_1G)/final.def,$(GRADE_1G)/readme.png)
+	cp $(GRADE_1G)/readme.png $@

@@ -60,6 +60,15 @@ eco-5      5007cc8  late-kit ECO    +32.8           0       +36.4 / +12.4       
 1g-1       0055e25  GDS, 1 GHz      +29.4           0       +30.0 / +13.0  0         0    49,913  53.4%
 1g-so-1    0055e25  whole sign-off  +32.1           0       +29.5 / +10.7            0    49,913  53.4%
 1g-2       5007cc8  GDS, 1 GHz      +31.4           0       +29.5 / +11.3  0         0    49,913  53.4%
+grid-1     0055e25  power and IR                                                          49,913
+grid-2     b572e61  power and IR                                                          49,672
+route-16   dbd1950  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+1g-3       dbd1950  GDS, 1 GHz      +30.4           0       +10.6 / +8.4   0         0    49,672  53.4%
+1g-4       trial    GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
+1g-5       trial    GDS, 1 GHz      -1.6            -1.6    +38.1 / +13.5  0         0    50,039  53.5%
+1g-6       710ad70  GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
+route-17   710ad70  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+1g-so-2    710ad70  whole sign-off  +30.3           0       +31.3 / +9.3             0    49,693  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -112,6 +121,14 @@ of the DEF, which sign-off runs. Both rebuilt route-11 and eco-3 byte for byte, 
 route-12's and eco-3's by the reading alone. Corr-1 and corr-2 are ``signoff run --only slack`` on the ECO and
 the layout of that checkout. All four are recorded in `Correlation with sign-off`_.
 
+Route-15, route-16 and route-17 are ``make layout`` after the 1 GHz grade's changes to the shared flow, and
+eco-5 is ``make eco`` after the correlation's merge. Each rebuilt route-11 or eco-3 byte for byte (route-15 reads
+as route-14). 1g-1 to 1g-6 are ``make layout-1g``, the 1 GHz grade, in the main build folder at the commit
+named, or as a trial of the next commit's settings. 1g-so-1 and 1g-so-2 are the grade's whole sign-off, the
+second with ``--record``. Grid-1 and grid-2 are ``signoff run signoff/fennec_l2s_1g.toml --only power,ir`` on the
+grade with the released grid and with the register files' own M7 straps, in a scratch copy of the project. The
+grade's runs are recorded in `The 1 GHz grade`_ and `Power grid of the 1 GHz grade`_.
+
 Records
 -------
 
@@ -130,6 +147,9 @@ Records
   trials, the queue depth checked again, and the layout frozen for the ECO.
 - Correlation with sign-off (correlation.rst): why the flow's own figures read setup below sign-off, and the
   final figures taken on sign-off's extraction.
+- The 1 GHz grade (grade_1g.rst): the trial netlist, path classes and their budgets, flavours, floorplan, hold
+  cells by class, the port reference register and the grade's sign-off.
+- Power grid of the 1 GHz grade (grid_1g.rst): where the drop was and the register files' own M7 straps.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
@@ -138,3 +158,5 @@ Records
 .. _Closure on the cell list: closure.rst
 .. _Release 1.0: release.rst
 .. _Correlation with sign-off: correlation.rst
+.. _The 1 GHz grade: grade_1g.rst
+.. _Power grid of the 1 GHz grade: grid_1g.rst

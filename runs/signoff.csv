@@ -14,6 +14,21 @@ fennec_l2s,setup_slack_ns,0.105051
 fennec_l2s,synth_cells,37685
 fennec_l2s,timed_endpoints,53754
 fennec_l2s,wire_length_um,935686
+fennec_l2s_1g,bench_hit_latency_cycles,9
+fennec_l2s_1g,bench_hits_per_cycle,0.999
+fennec_l2s_1g,cell_area_um2,7341.09
+fennec_l2s_1g,core_area_um2,71157.2
+fennec_l2s_1g,die_area_um2,73544.6
+fennec_l2s_1g,excepted_endpoints,472
+fennec_l2s_1g,exceptions,15
+fennec_l2s_1g,hold_slack_ns,0.009323
+fennec_l2s_1g,max_delays_ns,1
+fennec_l2s_1g,period_ns,1
+fennec_l2s_1g,power_mw,179.492
+fennec_l2s_1g,setup_slack_ns,0.030334
+fennec_l2s_1g,synth_cells,38369
+fennec_l2s_1g,timed_endpoints,53754
+fennec_l2s_1g,wire_length_um,957234
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
 fennec_l2s_eco,cell_area_um2,7854.76

@@ -18,6 +18,11 @@ DR-15 to DR-19 come from a reading of the implementation after the first
 sign-off. They change the flow and its cell list, not the RTL, and each was
 shown by a layout or sign-off run before the fix.
 
+G-1 to G-5 come from a review of the budgets of the 1 GHz grade, recomputed at
+1,000 ps from the released layout's figures before the grade was built.
+DR-20 and DR-21 were found while the grade was built. They change the flow,
+not the RTL.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -198,3 +203,69 @@ whose results are listed in Protocol models.
      - ``make signoff`` runs every level to the ECO's sign-off and
        ``make check-eco``, and its exit status covers them all.
      - release-1
+   * - G-1
+     - The released grid drops 1.61% on VDD and 1.66% on VSS at SS on
+       route-11. At the grade's 1.25 times larger current it would drop
+       about 2.1%, over the 2% limit, before any cell is added.
+     - serious
+     - The grade's register files get M7 straps of their own, two pairs across
+       each file, which replace the core M7 straps over them. M5, M6, M8 and
+       M9 and the supply pins are unchanged.
+     - grid-1, grid-2, 1g-so-2, check ir
+   * - G-2
+     - The 800 MHz block's worst path, from the queue valid bits to the
+       memory interface's room flag (26 cells, mostly at the smallest
+       drives), has -152 ps at 1,000 ps on the installed kit, and the plan
+       gave it no budget. Its fallback of an RTL change contradicted the
+       released block staying frozen.
+     - serious
+     - Every path class has a budget at placement. The grade is synthesized
+       at its own period on the late kit and setup repair may use SLVT. The
+       RTL stays as released, and a class that three attempts leave failing
+       stays open with the RTL change proposed. No class failed.
+     - 1g-1 (``make path-classes-1g``), 1g-so-2, check slack
+   * - G-3
+     - The grade's limits bounded the die at 75,500 um2, 2.7% above the
+       released die, and held no pin, so a larger outline that no longer fits
+       the chip's slot would sign off.
+     - serious
+     - The die-area goal is 73,600 um2 (released 73,545 um2), and the frozen
+       check holds outline, pins and pin order to route-11. The flow fixes
+       release 1.0's core, and ``make checks-1g`` holds die, core, pins and
+       M9 straps to route-11's DEF.
+     - 1g-so-2, checks goals and frozen; ``make checks-1g``
+   * - G-4
+     - At 1 GHz the 65% share on the crossbar ports (650 ps) assumes the
+       crossbar arrives 162 ps earlier than at 800 MHz, although its wire does
+       not shrink, and the block's own floor on those inputs is about 663 ps.
+     - serious
+     - 650 ps is stated as the grade's requirement on chip integration, with
+       the block's floor as measured on the grade's layout.
+     - 1g-so-2, check slack; integration notes
+   * - G-5
+     - At the fixed outline the 52% starting utilization cannot hold for a
+       larger late-kit netlist. The plan's count of about 3,300 timed macro
+       inputs was below the specification's 3,808.
+     - minor
+     - The specification names the outline, not 52%, as the grade's target,
+       and keeps its own count of macro inputs.
+     - ``make checks-1g`` (floorplan)
+   * - DR-20
+     - The flow's own final figures read setup 27.5 ps below sign-off on the
+       ECO of the late kit, because the router's extraction reads about 7%
+       more wire capacitance than sign-off's on the same DEF and rules. The
+       grade's margins were to be taken from these figures.
+     - minor
+     - The final figures of the layout and the ECO are taken on OpenROAD's
+       extraction of the written DEF, as sign-off extracts it, with the SDC
+       read again on it. The routed repairs keep the router's extraction.
+     - route-14, eco-4, corr-1 and corr-2 (Correlation with sign-off)
+   * - DR-21
+     - ``make handoff`` in the grade's build wrote only the shift mode's
+       constraints and exited 0, because the shift constraints' name reached
+       every hand-off session's environment. No LEF, Liberty or netlist was
+       written.
+     - serious
+     - Only the shift session sees that name, and the hand-off fails on a
+       missing or empty view or on a Liberty file of another corner.
+     - ``make handoff``, ``make handoff-1g``

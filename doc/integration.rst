@@ -47,6 +47,9 @@ carry power only. The specification's static drop limit of 2% (12.6 mV a
 rail) is taken at the block's own M9 pins, so the drop of the chip's grid to
 those pins adds to it and must be budgeted at the chip level.
 
+The 1 GHz grade has the same outline, signal pins, pin order and M9 supply
+straps, so the chip can place either grade in the same spot.
+
 
 Clocks and resets
 =================
@@ -105,7 +108,14 @@ Crossbar port
   for the part of a cycle after ``rst_core_n`` falls, while ``resp_valid`` is
   already low. They must be sampled only with ``resp_valid``.
 * Inputs and outputs are budgeted at 812 ps outside the block, on
-  ``clk_core``.
+  ``clk_core``, in the 800 MHz block, and at 650 ps in the 1 GHz grade. The
+  crossbar's wire does not shrink with the period, so the grade needs the
+  crossbar to arrive 162 ps earlier than at 800 MHz. 650 ps is the grade's
+  requirement on chip integration. The grade's own floor on those inputs is
+  set by the hold cells that the minimum input delay of 0 needs, the capture
+  flop's setup time and the capture clock's lead on the mean arrival. On the
+  grade's layout the worst crossbar input keeps +30.3 ps at SS (1g-so-2), so the
+  grade takes up to about 680 ps outside.
 
 
 Memory port
@@ -125,7 +135,7 @@ Memory port
 * The request fields may show the last request for the part of a cycle after
   ``rst_core_n`` falls, as on the response port.
 * Inputs and outputs are budgeted at 500 ps outside the block, on
-  ``clk_core``.
+  ``clk_core``, in the 800 MHz block, and at 400 ps in the 1 GHz grade.
 
 
 Register ring
@@ -167,8 +177,8 @@ direction, use, layer and shapes, so either grade fits the same spot.
      - not modelled
    * - GDS
      - ``final.gds``, ``eco.gds``
-     - installed kit (``make handoff``), late kit (``make eco-handoff``); the
-       cells' layouts are the same in both
+     - installed kit (``make handoff``), late kit (``make eco-handoff``,
+       ``make handoff-1g``); the cells' layouts are the same in every kit
      - the SRAM and register-file macros are empty cells of their own name,
        since the kit has no layout for them, and must be filled in at the
        chip's GDS merge
@@ -183,7 +193,8 @@ direction, use, layer and shapes, so either grade fits the same spot.
      - no antenna values on the pins
    * - Liberty
      - ``fennec_l2s_ss.lib``, ``fennec_l2s_tt.lib``, ``fennec_l2s_ff.lib``
-     - installed kit for the frozen layout, late kit for the ECO; each corner
+     - installed kit for the frozen layout, late kit for the ECO and the
+       1 GHz grade; each corner
        written in a session of its own, from constraints without the port
        drivers (``model_ss.sdc`` and so on), so that the chip's own drivers
        are not counted twice
@@ -210,8 +221,16 @@ direction, use, layer and shapes, so either grade fits the same spot.
      -
    * - ECO sign-off
      - ``signoff/fennec_l2s_eco.toml`` with ``fennec_l2s_eco.moved.toml``,
-       ``fennec_l2s.common.toml`` and the limits
-       ``fennec_l2s.limits.toml``
+       ``fennec_l2s.common.toml``, ``fennec_l2s.clocking.toml`` and the
+       limits ``fennec_l2s.limits.toml``
      - late kit (``make eco-signoff``)
      - banned instances are counted by ``make check-eco``, not by the
        sign-off command
+   * - 1 GHz grade's sign-off
+     - ``signoff/fennec_l2s_1g.toml`` with ``fennec_l2s_1g.clocking.toml``,
+       ``fennec_l2s.common.toml`` and the limits
+       ``fennec_l2s_1g.limits.toml``
+     - late kit (``make signoff-1g``)
+     - placement, clock tree and logic are new and are not compared with
+       release 1.0; outline, pins and pin order are (frozen check), and
+       ``make checks-1g`` counts banned instances and compares the M9 straps

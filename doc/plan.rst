@@ -997,6 +997,267 @@ check-eco``) counts banned instances in the ECO's netlist and DEF, and
 frozen layout.
 
 
+1 GHz grade
+===========
+
+A chip built with 16 Gb/s GDDR6 devices fills 32 bytes a cycle on each 16-pin
+channel at 1,000 MHz, so its slices run at that clock. The 1 GHz grade,
+``fennec_l2s_1g``, is a second level beside the 800 MHz block, which stays as
+released. It has the same top module, RTL (frozen at f77b7b9),
+``QUEUE_DEPTH`` of 8, clocks, modes and ports. It is built on the late kit
+from synthesis on, so it needs no ECO: ``make layout-1g`` writes it to
+``build/flow_1g`` with the settings of ``flow/grade_1g.tcl``, and
+``signoff/fennec_l2s_1g.toml`` signs it off with the late kit's Liberty and
+extraction rules at every corner.
+
+Clocking and budgets
+--------------------
+
+The grade keeps the 800 MHz block's shares of the period and its
+uncertainties. The SDC files of the grade
+(``constraints/fennec_l2s_1g_func.sdc`` and ``fennec_l2s_1g_shift.sdc``)
+derive every port budget from the core period, which each file sets once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 800 MHz block
+     - 1 GHz grade
+   * - ``clk_core`` at SS, 0.63 V, 100 C, 5% OCV
+     - 1,250 ps
+     - 1,000 ps
+   * - setup and hold uncertainty
+     - 38 ps and 10 ps
+     - 38 ps and 10 ps
+   * - ``clk_ring``, asynchronous
+     - 10 ns
+     - 10 ns
+   * - scan shift, both clocks
+     - 10 ns
+     - 10 ns
+   * - crossbar ports outside the block (65%)
+     - 812 ps
+     - 650 ps
+   * - memory-side ports and functional scan ports (40%)
+     - 500 ps
+     - 400 ps
+   * - ring ports
+     - 5 ns
+     - 5 ns
+   * - crossings and asynchronous resets
+     - 1.25 ns
+     - 1.0 ns
+
+Every port delay counts from the mean clock arrival, with a minimum input
+delay of 0. The crossbar's wire does not shrink with the period, so 650 ps on
+the crossbar ports is a requirement on chip integration (Fennec-L2S
+integration notes, section Crossbar port). The block's own floor on those
+inputs is set by the hold cells that the minimum input delay of 0 needs, the
+capture flop's setup time at the slew of the delay cell that drives it, and
+the capture clock's lead on the mean arrival. The worst crossbar input
+(``req_data[215]`` on 1g-6) runs through two hold cells and a delay cell into
+its port register and keeps +30.3 ps (1g-so-2), so the block takes up to
+about 680 ps outside.
+
+Path classes
+------------
+
+The period is 250 ps shorter than the 800 MHz block's, and the late kit's
+wire capacitance and banned cells make every path slower. Each class of path
+has a budget, taken as the setup slack that it must keep at placement. A
+register-to-register class needs 10 ps there, because the built clock tree
+gave those classes back slack from placement to sign-off on the first trial.
+A port class needs the slack that it lost from placement to sign-off on that
+trial, 95 ps on the crossbar inputs and 60 ps on the memory inputs, plus 10
+ps, because hold repair pads the port inputs after placement and their
+capture clock moves from the ideal edge to the tree's. ``make path-classes``
+(``path-classes-1g``) prints each class's worst path at placement and on the
+final layout, and with ``CLASS_SPEF`` on sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class
+     - budget at placement (ps)
+     - 1g-1 placement / final (ps)
+     - 1g-6 placement (ps)
+     - 1g-6 final (ps)
+   * - room flag
+     - +10
+     - +83.9 / +116.7
+     - +67.2
+     - +105.4
+   * - select loop
+     - +10
+     - +112.1 / +108.7
+     - +71.6
+     - +92.9
+   * - crossbar inputs
+     - +105
+     - +120.7 / +27.9
+     - +123.7
+     - +30.3
+   * - crossbar outputs
+     - +26
+     - +82.0 / +66.3
+     - +56.9
+     - +45.8
+   * - memory-side inputs
+     - +70
+     - +141.2 / +83.3
+     - +141.3
+     - +118.9
+   * - memory-side outputs
+     - +90
+     - +164.7 / +191.9
+     - +165.8
+     - +85.5
+   * - bank data into the return buffer
+     - +10
+     - +218.6 / +167.8
+     - +146.0
+     - +169.4
+   * - from and to the macros
+     - +10
+     - +80.0 / +97.0
+     - +54.5
+     - +93.7
+
+The final figures of 1g-1 are on sign-off's extraction, and those of 1g-6 on
+OpenROAD's extraction of the final DEF, which is the same, at SS, with the
+constraints read on the parasitics (1g-1's port classes were read with the
+constraints read first, which moves them by a few ps). The memory-side
+outputs' budget is what they lost on 1g-6, where the worst one starts at the
+core reset synchronizer and crosses its tree, which placement does not see.
+Every class met its budget at placement, and the worst class on the final
+layout, the crossbar inputs at +30.3 ps, is sign-off's worst setup path
+(1g-so-2).
+
+The 800 MHz block's worst path, from a queue's valid bits to the memory
+interface's room flag, had -152 ps at 1,000 ps on the installed kit with its
+1,250 ps netlist. Synthesized at 1,000 ps on the late kit, the same cone
+meets its budget with the margin above, since synthesis maps it for the
+shorter period and the setup repair takes its cells to SLVT where the slack
+is short. No class needs the RTL change that the plan kept in reserve, so the
+RTL stays as released.
+
+Flavours
+--------
+
+Synthesis maps to LVT and RVT at SS, as for the 800 MHz block. Setup repair
+in the layout may change a cell to its SLVT twin, and does so only on the
+paths that miss the period, so SLVT cells stand on the cones that need them.
+The late kit has no SLVT flop, latch or clock gate, so every register and
+clock gate is LVT or RVT. The clock tree uses LVT buffers, and hold repair
+uses RVT delay cells. The specification allows up to 25% SLVT cells, which
+``make checks-1g`` counts.
+
+Of the 49,693 placed cells of 1g-6, 11.5% are LVT, 84.7% RVT and 3.7% SLVT
+(``make checks-1g``). The table counts the cells on the worst path to each of
+a class's 200 worst endpoints on the final layout. The room flag's cone and
+the crossbar outputs take the largest SLVT shares, and the crossbar inputs
+none, since their paths are the port's hold and delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class, 1g-6
+     - cells
+     - LVT
+     - RVT
+     - SLVT
+   * - room flag
+     - 19
+     - 9
+     - 1
+     - 9
+   * - select loop
+     - 624
+     - 238
+     - 302
+     - 84
+   * - crossbar inputs
+     - 424
+     - 3
+     - 421
+     - 0
+   * - crossbar outputs
+     - 412
+     - 123
+     - 57
+     - 232
+   * - memory-side inputs
+     - 458
+     - 34
+     - 408
+     - 16
+   * - bank data into the return buffer
+     - 1,063
+     - 121
+     - 879
+     - 63
+   * - from the macros
+     - 681
+     - 221
+     - 365
+     - 95
+
+The SLVT cells raise leakage and shorten the fastest paths at FF.
+On 1g-so-2 leakage is 2.82 mW at SS against 2.72 mW on
+signoff-6 (route-11, no SLVT), and hold at FF is +9.3 ps against +10.0 ps.
+
+Floorplan
+---------
+
+The grade keeps release 1.0's outline (341.77 x 215.19 um), every signal
+pin's place, layer and order, and the M9 supply straps, which are the block's
+supply pins, so that the chip can place either grade in the same spot. The
+flow fixes release 1.0's core (``core_size``) in place of the 52% rule, and
+the utilization follows from the netlist. The macros stand where they stood
+in release 1.0. Every path class that starts or ends at a macro met its
+budget at placement with that arrangement, so no macro was moved. The frozen
+check of the grade's sign-off holds outline, pins and pin order to route-11,
+and ``make checks-1g`` holds the die, core, pins and M9 straps to route-11's
+DEF.
+
+Power grid
+----------
+
+The grade's macros draw 1.25 times the current of the 800 MHz block's (7.5,
+3.75 and 1.25 mW a macro, the same energy per access), so the released grid
+would drop about 2.1% (G-1 in the design review). With the released grid the
+grade's first layout dropped 1.998% on VDD and 2.061% on VSS, worst at the
+register file ``u_return_buffer.u_rf0``. The four inner register files stand
+back to back in one block at the centre, and only one VSS strap of the M7
+grid, which repeats every 10.8 um a net, crossed it, so their current ran
+sideways on the M6 straps to reach M7.
+
+The grade's register files therefore get M7 straps of their own: two pairs
+across each file, 0.544 um wide, 4.0 um apart and starting 1.4 um inside the
+file (``file_m7_pitch`` and ``file_m7_offset``). They replace the core M7
+straps over the files and join the core M6 and M8 straps. M5, M6, M8, M9, the
+rails and the supply pins are those of the 800 MHz block. The drop fell to
+1.195% on VDD and 1.160% on VSS at the grade's current (about 0.96% and 0.93%
+at the 800 MHz current), and the straps cost 0.4% of the M7 tracks, over the
+register files only (Power grid of the 1 GHz grade in the run records).
+
+Power figures
+-------------
+
+Sign-off's power figure of either grade is the workload run's power at SS
+with extracted parasitics. For each macro it adds the specification's figure
+for the macro (6.0, 3.0 and 1.0 mW at 800 MHz, 7.5, 3.75 and 1.25 mW in the
+grade) to the macro's own Liberty power at the workload's activity. The
+macros' share of the 800 MHz block's 143.7 mW (signoff-6) is therefore 131.2
+mW, 68 mW of specification figures and 63.2 mW from the Liberty views. The IR
+drop is computed from the same per-instance power, so it includes both parts
+too.
+
+
 Protocol model check
 ====================
 

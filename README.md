@@ -6,12 +6,16 @@ to the same line, and serves it from one of four 8-way banks. An age matrix over
 oldest request whose bank is free, misses go to the GDDR6 channel controller on the memory-side port, and a
 64-slot return buffer puts responses back in request order for each source. Configuration and counters sit on
 the chip's register ring, on a clock of their own. The block is one flat level, `fennec_l2s`, with 20 SRAM
-macros and about 50,000 placed cells.
+macros and about 50,000 placed cells. A 1 GHz grade, `fennec_l2s_1g`, is built from the same RTL on the late
+kit in the same outline and pins, for chips whose 16 Gb/s GDDR6 channels need the slice at 1,000 MHz.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
 The picture is the routed layout after the late kit's ECO (eco-3, from route-11 at commit 12e418a), made by
-`make doc/images/fennec_l2s.png`.
+`make doc/images/fennec_l2s.png`. The 1 GHz grade's routed layout (1g-6, commit 710ad70) is below, made by
+`make doc/images/fennec_l2s_1g.png`.
+
+![routed layout of the 1 GHz grade](doc/images/fennec_l2s_1g.png)
 
 ## Release
 
@@ -32,32 +36,40 @@ Every figure names its run, and [runs/README.rst](runs/README.rst) lists the run
 at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and extracted parasitics, and power and IR drop
 are judged at SS. The frozen layout is timed on the installed kit and the ECO's on the late kit, whose wire
 capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have typical timing views only, so
-paths that touch a macro, the macro power and the IR drop are estimates. runs/signoff.csv holds the recorded
-figures of signoff-6 and eco-so-3.
+paths that touch a macro, the macro power and the IR drop are estimates. The 1 GHz grade is built and timed on
+the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
+specification, section 1 GHz grade). runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3 and
+1g-so-2.
 
-| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) |
-|---|---|---|---|
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner |
-| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps |
-| memory-side and ring ports | 500 ps and 5 ns | met | met |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) |
-| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
-| SLVT share | at most 25% of cells | 0% (cell check) | 0% |
-| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS |
-| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) |
-| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 |
-| SRAM macros | 20 | 20 | 20, unmoved |
-| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL |
-| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros |
-| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) |
-| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets |
+Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
+specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
+grade, 85 mW) to the macro's own Liberty power at the workload's activity, so the macros' share of the 800 MHz
+block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty views, and of the grade's
+179.5 mW 85 mW and 78.3 mW. The static IR drop is computed from the same power of each instance.
+
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) |
+|---|---|---|---|---|
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps |
+| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS |
+| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
+| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) |
+| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) |
+| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 |
+| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places |
+| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) |
+| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros |
+| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) |
+| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets | none: built on the late kit from synthesis on |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -67,9 +79,10 @@ is needed.
 The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two cases of the second review
 (DR-13 and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change
 needs a reason from a report, a review or a failing test, named in its commit message. The layout is frozen
-for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off,
-comments or the documents, and `make layout` at the release commit and after rebuilds route-11 byte for byte
-(release-1, route-12).
+for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off, the
+flow's final figures, the 1 GHz grade, comments or the documents, and `make layout` and `make eco` rebuild
+route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5). The grade's settings apply
+only where `GRADE_TCL` names them.
 
 Closed:
 
@@ -94,19 +107,39 @@ Closed:
 - `make signoff` over every level, and the hand-off views of both layouts ([doc/integration.rst](doc/integration.rst)).
 - Release 1.0 (release-1, [runs/release.rst](runs/release.rst)): from a clean clone of 5353872, CI, every level
   of sign-off, the hand-off views and `signoff run --release` on both configurations, all passing.
+- The correlation of the flow's own figures with sign-off ([runs/correlation.rst](runs/correlation.rst)): the
+  router's extraction reads 7.1% more wire capacitance than sign-off's, so the final figures of every layout
+  are now taken on OpenROAD's extraction of the DEF, as sign-off's, and agree with it (eco-3: setup +5.3 before,
+  +32.8 after, +32.8 at sign-off).
+- The 1 GHz grade ([runs/grade_1g.rst](runs/grade_1g.rst)): synthesized at 1,000 ps on the late kit and laid
+  out in release 1.0's outline, pins and supply straps; every path class met its budget at placement, so the
+  RTL stays as released; SLVT 3.7% of cells, placed by setup repair on the paths that need it; the register
+  files' own M7 straps for the grade's current, 1.20% and 1.16% drop against 2.00% and 2.06% with the
+  released grid ([runs/grid_1g.rst](runs/grid_1g.rst)); the port reference register picked on the routed
+  extraction before the routed repair; sign-off on the late kit (1g-so-2, SIGNOFF PASS, 29 passed) and the
+  grade's own checks (`make checks-1g`: outline, pins and M9 straps as route-11's, SLVT share, scan shift,
+  banned cells), with their bad inputs (`make check-1g-cases`); the grade's hand-off views with a LEF compare
+  against the 800 MHz block's; the grade's lock, placement and early sign-off in CI; `make signoff` over both
+  grades.
 
 Open:
 
-- Hold at FF is thin: +10.0 ps on the frozen layout and +12.4 ps after the ECO. The ECO's setup slack is
+- Hold at FF is thin: +10.0 ps on the frozen layout, +12.4 ps after the ECO and +9.3 ps in the 1 GHz grade,
+  whose port inputs share their padding with setup (a routed hold margin of 17 ps took setup to -1.6 ps,
+  1g-5). The ECO's setup slack is
   +32.8 ps at sign-off, down from +105.1 ps, because each rebuilt function adds a gate level and the late
   kit's wires are slower.
 - The ECO's branch that moves an SL flop, latch or clock gate to the L flavour has not run, since no layout of
   this flow holds an SL cell. The ECO counts 30,563 rerouted nets where the frozen check counts 32,082, and the
   difference was not traced ([runs/eco.rst](runs/eco.rst)).
-- The final figures of the layout and the ECO are taken on OpenROAD's extraction, as sign-off's, and agree with
-  it within 0.9 ps. The routed repairs still act on the router's own extraction, which reads 7.1% more wire
-  capacitance than sign-off's, because moving them would change both layouts
-  ([runs/correlation.rst](runs/correlation.rst)).
+- The routed repairs still act on the router's own extraction, which reads 7.1% more wire capacitance than
+  sign-off's, because moving them would change both released layouts; in the grade this leaves the worst port
+  inputs' hold 3.8 ps below the repair's own reading ([runs/correlation.rst](runs/correlation.rst),
+  [runs/grade_1g.rst](runs/grade_1g.rst)). Why the router's extraction reads high was not traced.
+- The 1 GHz grade's crossbar inputs keep +30.3 ps at 650 ps, so the grade takes up to about 680 ps outside;
+  650 ps is the grade's requirement on chip integration. Their port register is driven by a delay cell at 180
+  ps of slew, which costs about 60 ps of setup time and was not repaired at its cause. Each grade
+  configuration is one run; the spread between runs was not measured.
 - Of the 2,781 hold cells, 983 protect flops behind input ports, whose minimum input delay of 0 at the mean
   clock arrival the specification sets, and 1,011 protect macro data inputs with their 50 ps hold check.
   Neither was fixed at its cause: the port budget is the specification's, and clocking the macros one level
@@ -123,9 +156,12 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, and the late kit's check |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, and the 1 GHz grade's lock, placed-design check and early sign-off |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | every level: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`; the exit status covers them all |
+| `make signoff` | every level of both grades: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`; the exit status covers them all |
+| `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
+| `make signoff-1g` | the 1 GHz grade's layout, its whole sign-off on the late kit and `make checks-1g` |
+| `make path-classes` | setup slack by path class at placement and on the final layout (`path-classes-1g` for the grade; `CLASS_SPEF` reads another extraction) |
 | `make handoff` | the hand-off views of the frozen layout under `build/flow/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make handoff-1g` | the same views of the 1 GHz grade under `build/flow_1g/handoff`, with its own constraints and the late kit's Liberty. `make lef-compare-1g` compares its LEF with the 800 MHz block's |
 | `make kit` | the late kit under `build/kit`, built from the installed one, which `make check-kit` compares it with |

@@ -62,6 +62,7 @@ CELLS_1G = scripts/check_cells $(GRADE_1G_CELLS)
 
 check-1g-cases: CASES := $(GRADE_1G_CHECKS)/cases
 check-1g-cases: $(CHECKS)/cells/models.f
+	@test -s $(GRADE_1G_LEF) || { echo "check-1g-cases: no $(GRADE_1G_LEF), make handoff-1g first"; exit 1; }
 	@rm -rf $(CASES) && mkdir -p $(CASES)
 
 	@$(call edit_awk,$(GRADE_1G_DEF),tests/cases/eco_pin_moved.awk,$(CASES)/pin_moved.def)

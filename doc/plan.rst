@@ -1068,13 +1068,13 @@ The period is 250 ps shorter than the 800 MHz block's, and the late kit's
 wire capacitance and banned cells make every path slower. Each class of path
 has a budget, taken as the setup slack that it must keep at placement. A
 register-to-register class needs 10 ps there, because the built clock tree
-gave those classes back slack from placement to sign-off on the first trial.
-A port class needs the slack that it lost from placement to sign-off on that
-trial, 95 ps on the crossbar inputs and 60 ps on the memory inputs, plus 10
-ps, because hold repair pads the port inputs after placement and their
-capture clock moves from the ideal edge to the tree's. ``make path-classes``
-(``path-classes-1g``) prints each class's worst path at placement and on the
-final layout, and with ``CLASS_SPEF`` on sign-off's extraction.
+gave those classes slack back from placement to the final layout on the
+first trial (1g-1). A port class needs the most that it lost from placement
+to the final layout on the trials, plus 10 ps, because hold repair pads the
+port inputs after placement and the port's capture clock moves from the
+ideal edge to the tree's. ``make path-classes`` (``path-classes-1g``) prints
+each class's worst path at placement and on the final layout, and with
+``CLASS_SPEF`` on another extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1206,9 +1206,8 @@ none, since their paths are the port's hold and delay cells.
      - 365
      - 95
 
-The SLVT cells raise leakage and shorten the fastest paths at FF.
-On 1g-so-2 leakage is 2.82 mW at SS against 2.72 mW on
-signoff-6 (route-11, no SLVT), and hold at FF is +9.3 ps against +10.0 ps.
+On 1g-so-2 leakage is 2.82 mW at SS against 2.72 mW on signoff-6 (route-11,
+no SLVT), and hold at FF is +9.3 ps against +10.0 ps.
 
 Floorplan
 ---------
@@ -1253,8 +1252,9 @@ with extracted parasitics. For each macro it adds the specification's figure
 for the macro (6.0, 3.0 and 1.0 mW at 800 MHz, 7.5, 3.75 and 1.25 mW in the
 grade) to the macro's own Liberty power at the workload's activity. The
 macros' share of the 800 MHz block's 143.7 mW (signoff-6) is therefore 131.2
-mW, 68 mW of specification figures and 63.2 mW from the Liberty views. The IR
-drop is computed from the same per-instance power, so it includes both parts
+mW, 68 mW of specification figures and 63.2 mW from the Liberty views, and of
+the grade's 179.5 mW (1g-so-2) it is 163.3 mW, 85 mW and 78.3 mW. The IR drop
+is computed from the same power of each instance, so it includes both parts
 too.
 
 

@@ -606,7 +606,9 @@ straps of their own every 1.8 um, four or five pairs across each register
 file (Static IR drop in the run records). No signal is routed above M7. The static drop limit of 2% of 0.63 V, 12.6 mV on
 each rail, is taken at the block's own pins. The macros draw 68 mW (8 x 6 mW,
 4 x 3 mW, 8 x 1 mW), about 108 mA at 0.63 V, and the standard cells add the
-power of the workload run's activity.
+power of the workload run's activity. Sign-off adds the macros' own Liberty
+power at that activity to these figures, and its IR drop counts both (see
+Power figures under 1 GHz grade).
 
 
 Sizes and margins

@@ -69,6 +69,9 @@ route-16   dbd1950  GDS             +104.2          0       +36.3 / +10.7  0    
 1g-6       710ad70  GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
 route-17   710ad70  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
 1g-so-2    710ad70  whole sign-off  +30.3           0       +31.3 / +9.3             0    49,693  53.4%
+release-2  3582b4f  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+release-2  3582b4f  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+release-2  3582b4f  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
 =========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -127,7 +130,9 @@ as route-14). 1g-1 to 1g-6 are ``make layout-1g``, the 1 GHz grade, in the main 
 named, or as a trial of the next commit's settings. 1g-so-1 and 1g-so-2 are the grade's whole sign-off, the
 second with ``--record``. Grid-1 and grid-2 are ``signoff run signoff/fennec_l2s_1g.toml --only power,ir`` on the
 grade with the released grid and with the register files' own M7 straps, in a scratch copy of the project. The
-grade's runs are recorded in `The 1 GHz grade`_ and `Power grid of the 1 GHz grade`_.
+grade's runs are recorded in `The 1 GHz grade`_ and `Power grid of the 1 GHz grade`_. Release-2 is release 1.1,
+every level of both grades from a clean clone of commit 3582b4f to ``signoff run --release`` on the three
+configurations, recorded in `Releases`_.
 
 Records
 -------
@@ -142,7 +147,7 @@ Records
 - Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
   signoff-4.
 - Late kit and ECO (eco.rst): the late kit, the ECO on route-7 and its sign-off.
-- Release 1.0 (release.rst): the release run and its verdicts.
+- Releases 1.1 and 1.0 (release.rst): the release runs and their verdicts.
 - Closure on the cell list (closure.rst): the outline goal, the cell list, hold cells by cause, the floorplan
   trials, the queue depth checked again, and the layout frozen for the ECO.
 - Correlation with sign-off (correlation.rst): why the flow's own figures read setup below sign-off, and the
@@ -160,3 +165,4 @@ Records
 .. _Correlation with sign-off: correlation.rst
 .. _The 1 GHz grade: grade_1g.rst
 .. _Power grid of the 1 GHz grade: grid_1g.rst
+.. _Releases: release.rst

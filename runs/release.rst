@@ -1,3 +1,63 @@
+Release 1.1
+===========
+
+Release 1.1 adds the 1 GHz grade. It is commit 3582b4f. Release-2 rebuilt and signed off every level of both
+grades from a clean clone of that commit, with an empty home folder and an empty ``build/`` (a link to an empty
+cache folder), at 8 threads for the layouts and the ECO:
+
+#. ``bash .ci/run``, which installs what CI uses and calls ``make ci``
+#. ``make layout eco layout-1g``, so that the sign-off runs below could start side by side
+#. ``make signoff SIGNOFF_CORES=7``: the 800 MHz layout, its whole sign-off and the project's own checks, the
+   late kit and its check, the ECO, its whole sign-off and ``make check-eco``, then ``make signoff-1g``: the
+   grade's layout, its whole sign-off and ``make checks-1g``
+#. beside it, ``signoff run signoff/NAME.toml --release -j 7`` on ``fennec_l2s``, ``fennec_l2s_eco`` and
+   ``fennec_l2s_1g`` in turn, each with an output folder of its own
+#. ``make handoff eco-handoff handoff-1g lef-compare-1g``
+
+The clone sat beside the project's usual place, so the lock check compared the limits with the locked ones. The
+whole run took 1 hour 53 minutes.
+
+=========================================  ====================================================================
+step                                       result
+=========================================  ====================================================================
+``make ci``                                ci: 8 passed, 0 failed (bench 15/15, coverage 3/3, the grade's lock,
+                                           placed check and early sign-off among them), 11 minutes
+layouts                                    route-11, eco-3 and 1g-6 rebuilt byte for byte (final DEF MD5
+                                           ee192b4f, ECO DEF d41ddc72, grade's final DEF 71ae633b)
+800 MHz sign-off                           SIGNOFF PASS, 29 passed, record 17 of 17
+own checks                                 check_floorplan PASS (23), check_cells PASS (9), scan shift PASS
+                                           (16 chains, 799 shift cycles), xcheck PASS
+late kit, ECO sign-off, ``check-eco``      check_kit PASS (23,224 checks); SIGNOFF PASS, 30 passed, record 19
+                                           of 19; check_banned, check_unchanged and the moved list PASS
+grade's sign-off                           SIGNOFF PASS, 30 passed, record 17 of 17
+``make checks-1g``                         check_banned PASS, check_floorplan PASS (30), check_cells PASS (10),
+                                           scan shift PASS (16 chains)
+``make signoff``                           "signoff: every level passed", exit status 0
+``--release``, three configurations        SIGNOFF PASS for each (29, 30 and 30 passed), release bars applied,
+                                           nothing unrun
+hand-off views                             all three sets written (GDS, LEF, Liberty at SS, TT and FF one
+                                           corner a session, netlist, SPEF, both modes' SDC); the grade's LEF
+                                           equals the 800 MHz block's in size, class and all 1,306 pins
+=========================================  ====================================================================
+
+The verdict of the grade's release run (report.json gives ``"release": true`` and nothing left unrun; the other
+two runs repeat release-1's figures exactly)::
+
+    signoff run signoff/fennec_l2s_1g.toml --release -j 7 --out build/signoff/release-fennec_l2s_1g
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_hit_latency_cycles=9 bench_hits_per_cycle=0.999 synth_cells=38369 die_area_um2=73545
+      core_area_um2=71157 cell_area_um2=7341.1 wire_length_um=9.5723e+05 power_mw=179.49 period_ns=1
+      setup_slack_ns=0.030334 hold_slack_ns=0.009323 timed_endpoints=53754 exceptions=15 excepted_endpoints=472
+      max_delays_ns=1
+    SIGNOFF PASS fennec_l2s_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the working copy at the release's layouts, ``make check-cases``, ``make check-eco-cases``, ``make
+hold-classes-cases`` and ``make check-1g-cases`` saw every bad input fail, and ``make model`` passed its four
+runs (646k to 3.5M states). The release did not run these, nor ``make check-kit-cases``, in the clean clone.
+
+
 Release 1.0
 ===========
 

@@ -19,16 +19,18 @@ The picture is the routed layout after the late kit's ECO (eco-3, from route-11 
 
 ## Release
 
-This is release 1.0 of Fennec-L2S, at commit 5353872. The layout was frozen on the kit as installed at
-commit 12e418a (route-11), signed off there (signoff-6, SIGNOFF PASS), and then carried through the late kit's
-ECO (eco-3), which signed off on the late kit (eco-so-3, SIGNOFF PASS). Release-1 rebuilt every level from a
-clean clone of the release commit with an empty home folder and an empty `build/`: `make ci`, `make signoff`
-(the layout, its sign-off and the own checks, then the late kit, the ECO, its sign-off and `make check-eco`),
-`make handoff eco-handoff`, and `signoff run --release` on both configurations. CI passed (7 of 7), both
-layouts rebuilt byte for byte, `make signoff` passed every level, and both release runs gave SIGNOFF PASS
-(29 and 30 checks passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). The commits
-after 5353872 change README.md, runs/ and the comments beside the cell bars in the synthesis script and the
-layout settings; `make layout` and `make eco` after them rebuilt both layouts byte for byte (route-12).
+This is release 1.1 of Fennec-L2S, at commit 3582b4f. It adds the 1 GHz grade, built on the late kit in release
+1.0's outline and pins and signed off there (1g-so-2, SIGNOFF PASS), to the 800 MHz block of release 1.0, which
+is unchanged: its layout frozen at commit 12e418a (route-11, signoff-6) and carried through the late kit's ECO
+(eco-3, eco-so-3). Release-2 rebuilt every level of both grades from a clean clone of the release commit with an
+empty home folder and an empty `build/`: `make ci`, `make signoff` (the 800 MHz layout, its sign-off and own
+checks, the late kit, the ECO, its sign-off and `make check-eco`, then the grade's layout, its sign-off and
+`make checks-1g`), the hand-off views of all three layouts with the grade's LEF compare, and `signoff run
+--release` on the three configurations. CI passed (8 of 8), all three layouts rebuilt byte for byte, `make
+signoff` passed every level, and the three release runs gave SIGNOFF PASS (29, 30 and 30 checks passed, every
+recorded figure matched) ([runs/release.rst](runs/release.rst)). Release 1.0 was commit 5353872 (release-1).
+The commits after 3582b4f change the documents, runs/ and the grade's bad-input cases, which now stop when the
+grade's hand-off LEF is missing.
 
 ## Targets and results
 
@@ -107,6 +109,9 @@ Closed:
 - `make signoff` over every level, and the hand-off views of both layouts ([doc/integration.rst](doc/integration.rst)).
 - Release 1.0 (release-1, [runs/release.rst](runs/release.rst)): from a clean clone of 5353872, CI, every level
   of sign-off, the hand-off views and `signoff run --release` on both configurations, all passing.
+- Release 1.1 (release-2, [runs/release.rst](runs/release.rst)): from a clean clone of 3582b4f, CI, every level
+  of both grades' sign-off, the hand-off views of all three layouts and `signoff run --release` on the three
+  configurations, all passing.
 - The correlation of the flow's own figures with sign-off ([runs/correlation.rst](runs/correlation.rst)): the
   router's extraction reads 7.1% more wire capacitance than sign-off's, so the final figures of every layout
   are now taken on OpenROAD's extraction of the DEF, as sign-off's, and agree with it (eco-3: setup +5.3 before,

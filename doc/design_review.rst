@@ -20,7 +20,7 @@ shown by a layout or sign-off run before the fix.
 
 G-1 to G-5 come from a review of the budgets of the 1 GHz grade, recomputed at
 1,000 ps from the released layout's figures before the grade was built.
-DR-20 and DR-21 were found while the grade was built. They change the flow,
+DR-20 to DR-22 were found while the grade was built. They change the flow,
 not the RTL.
 
 Each row names the testbench run or layout run that checks the fix. Results
@@ -269,3 +269,13 @@ whose results are listed in Protocol models.
      - Only the shift session sees that name, and the hand-off fails on a
        missing or empty view or on a Liberty file of another corner.
      - ``make handoff``, ``make handoff-1g``
+   * - DR-22
+     - The constraints pick each port delay's reference register when they
+       are read, and the routed repair counted from another register than
+       sign-off. On 1g-3 the repair read the port inputs' hold at 13.1 ps
+       and the final extraction at 8.4 ps at FF and 10.6 ps at SS.
+     - minor
+     - In the grade the routed layout is extracted as sign-off extracts it
+       and the constraints are read again before the routed repair. The
+       800 MHz flow keeps its order, so its layout is unchanged.
+     - 1g-4, 1g-6, 1g-so-2, check slack

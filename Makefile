@@ -17,6 +17,7 @@ include model/murphi/model.mk
 include mk/kit.mk
 include mk/eco.mk
 include mk/grade_1g.mk
+include mk/b0.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 

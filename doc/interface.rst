@@ -476,7 +476,12 @@ unchanged apart from the node count.
      - [31:0], wraps
      - 0
      - read only
-   * - 5 to 255
+   * - 5
+     - queue demand marks (revision B0; reads 0 in revision A0)
+     - [4:0] bank 0, [9:5] bank 1, [14:10] bank 2, [19:15] bank 3
+     - 0
+     - read only
+   * - 6 to 255
      -
      - read as 0, writes ignored
      -
@@ -500,11 +505,49 @@ before the first of them is carried give one clear. A ring read of a counter
 that leaves the node 32 or more ring cycles after the clear packet returns a
 count from after the clear. Bit 1 reads as 0.
 
-The core works on a copy of the control register, and the ring reads status
-and counters from shadows in the node. A control write reaches the core
-within 16 ring cycles after the packet leaves the node. Status and counters
-returned by a ring read are at most 16 ring cycles old, and the four shadows
+The core works on a copy of the control register, and the ring reads status,
+counters and marks from shadows in the node. A control write reaches the core
+within 16 ring cycles after the packet leaves the node. Status, counters and
+marks returned by a ring read are at most 16 ring cycles old, and the shadows
 are updated together from one snapshot of the core.
+
+Queue demand marks
+------------------
+
+Register 5 exists from revision B0 on. The demand of a bank in a
+``clk_core`` cycle is the number of its requests that are in the input FIFO
+or hold a valid queue entry in that cycle. A request counts from the rising
+edge that ends the cycle after its ``req_valid`` cycle, when it leaves the
+port register for the FIFO or, with the FIFO empty and its queue free,
+straight for its queue. It stops counting at the edge at which its queue
+entry completes, which comes before its response leaves the slice. Demand
+is at most ``QUEUE_DEPTH`` + 8 (16 at the planned depth of 8), because a full
+queue stalls the FIFO's head and the crossbar holds at most 8 credits.
+
+At each rising edge of ``clk_core`` at which the core's copy of counter
+enable is 1, the mark of a bank takes the larger of its value and the demand
+of the cycle that the edge ends. Cycles in which counter enable is 0 leave the
+marks as they are and are never included later. The demand counts every
+request whether counter enable is 1 or 0.
+
+The clear command sets the marks to 0 at the same edge as the three counters,
+and the demand of the cycle that this edge ends is not included. The first
+demand included is that of the cycle after the clear. The edge comes between
+1 and 16 ring cycles after the clear packet leaves the node. A ring read of
+register 5 that leaves the node at most 3 ring cycles after the clear packet
+returns marks from before the clear, and one that leaves it 32 or more ring
+cycles after the clear packet returns marks from after the clear. A read in
+between may return either.
+
+A core reset alone sets the demands and marks to 0, since every request in
+flight is dropped. Until the first copy after the release, which comes within
+16 ring cycles, a ring read of register 5 returns the marks of the last copy
+made before the reset. A read that leaves the node 32 or more ring cycles
+after ``rst_core_n`` rises returns marks recorded after the release. A ring
+reset alone leaves the demands and marks in the core as they are, and they
+go on following the traffic with counter enable at its reset value of 1.
+Ring reads of register 5 return 0 until the first copy after the release, as
+for the counters.
 
 While the in-order issue bit is 1, an entry that has not been issued yet is
 issued only when no older valid entry is left in any bank queue, so first

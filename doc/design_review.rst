@@ -23,6 +23,10 @@ G-1 to G-5 come from a review of the budgets of the 1 GHz grade, recomputed at
 DR-20 to DR-22 were found while the grade was built. They change the flow,
 not the RTL.
 
+B-1 to B-5 come from a review of revision B0, the queue demand marks, worked
+through against the released specification and RTL before the change was
+written. B-5 is a risk that the review could not confirm.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -279,3 +283,49 @@ whose results are listed in Protocol models.
        and the constraints are read again before the routed repair. The
        800 MHz flow keeps its order, so its layout is unchanged.
      - 1g-4, 1g-6, 1g-so-2, check slack
+   * - B-1
+     - The released testbench's ring run reads register 5 and expects 0, and
+       its ring model expects 0 from every address above 4. Eight misses to
+       one bank with fills 8 to 30 cycles away leave eight valid entries, so
+       B0 returns a nonzero mark and the bench fails on both B0 levels.
+     - serious
+     - B0's testbench change is a patch that make applies to a copy, written
+       from the B0 specification by another author than the RTL patch. A0
+       keeps the released bench.
+     - B0 bench runs, first run on A0's RTL and seen to fail
+   * - B-2
+     - A first draft put B0's RTL in place of the released RTL. CI would then
+       run A0's bench on B0's RTL and fail on register 5, ``make layout``
+       would no longer give route-11, and a checkout without history could
+       not build the ECO's starts.
+     - serious
+     - ``rtl/``, ``tb/`` and A0's scripts stay as released. B0's RTL and
+       testbench changes are patches in ``eco/b0`` applied to copies under
+       ``build/b0/src``, named by B0's own design files.
+     - ``make layout``, ``make eco``, ``make layout-1g`` byte for byte after
+       the change; A0's sign-off
+   * - B-3
+     - A mark of valid entries stops at ``QUEUE_DEPTH``, because a full
+       queue stalls the input FIFO's head. At depth 8 a burst to one bank
+       reads 8 whether 9 or 12 entries would have been used.
+     - serious
+     - The mark records demand, the valid entries plus the bank's requests
+       in the input FIFO, at most ``QUEUE_DEPTH`` + 8, in 5-bit fields.
+     - B0 bench: a burst to each bank with fills held back
+   * - B-4
+     - The flop count left out the snapshot register, and named a clock gate
+       of the counters that does not exist. Marks on the snapshot's gate
+       would load once a copy, about 32 core cycles, and miss a short burst.
+     - minor
+     - About 80 flops (demand, marks, snapshot, shadow). The new snapshot
+       bits use the snapshot gate, and the demand counters and marks are
+       ungated flops with an enable.
+     - B0 bench: a burst shorter than one copy's period
+   * - B-5
+     - Risk, not confirmed: the valid flop that starts eco-3's worst path
+       cannot be upsized in place, so a tap on the valid bits could cost
+       about 6 ps against the 5 ps budget of the room flag class.
+     - minor
+     - Demand is taken from FIFO entry and entry completion, so the valid
+       bits get no new load.
+     - B0 ECO path classes against A0's (``make b0-path-classes``)

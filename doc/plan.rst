@@ -1260,6 +1260,168 @@ is computed from the same power of each instance, so it includes both parts
 too.
 
 
+Revision B0: queue demand marks
+===============================
+
+Releases 1.0 and 1.1 are revision A0. Revision B0 adds ring register 5,
+which keeps for each bank the largest demand on its queue since the last
+clear, so that a derivative's ``QUEUE_DEPTH`` can be chosen from measured
+traffic. Demand is the bank's valid queue entries plus its requests in the
+input FIFO. The valid entries alone stop at the depth, because a full queue
+stalls the FIFO's head, so they could never show that a deeper queue was
+needed. Register 5 and its timing are given in the Register ring section of
+Fennec-L2S interface. Ports, clocks, modes, macros, limits and targets do not
+change. B0 is carried into both released layouts, eco-3 and 1g-6, by a
+functional ECO on their routed databases.
+
+Units
+-----
+
+Each bank has a 5-bit demand counter in ``l2s_req_in``, beside the input
+FIFO. It rises at the edge that takes one of the bank's requests out of the
+port register and falls at the edge at which the bank's third pipeline stage
+completes an entry (``s3_valid`` and ``s3_complete``), so admission from the
+FIFO into a queue leaves it unchanged. The queues' valid bits, which start
+route-11's and eco-3's worst path, get no new load. The counter is an ungated
+flop with an enable.
+
+``l2s_counters`` keeps the four 5-bit marks. Each is compared with its demand
+counter at every edge and loaded with the larger value while counter enable
+is 1, and the clear command and a core reset set it to 0, with the counters.
+The marks are ungated flops with an enable, because the snapshot's gate
+opens only once a copy and would miss a burst shorter than one copy. The
+snapshot register grows from 98 to 118 bits, {marks, fill error, init done,
+conflict, miss, hit}, on its existing clock gate, and the ring node's shadow
+grows by the same 20 bits. The read multiplexer in front of the packet
+register gains register 5, which returns {12'b0, bank 3, bank 2, bank 1,
+bank 0}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - part
+     - flops
+     - clock
+     - place
+   * - demand counters, 4 x 5 bits
+     - 20
+     - ``clk_core``
+     - beside the input FIFO
+   * - marks, 4 x 5 bits
+     - 20
+     - ``clk_core``
+     - counters unit
+   * - snapshot, bits 98 to 117
+     - 20
+     - snapshot gate
+     - counters unit
+   * - shadow, bits 98 to 117
+     - 20
+     - ``clk_ring``
+     - ring node
+
+The 80 flops with their increment, compare and multiplexer logic, the taps
+and the repair are expected to take 400 to 700 placed cells, about 1% of the
+block.
+
+Timing and path classes
+-----------------------
+
+The demand counters take the port register's valid and bank bits and each
+bank's completion flops. Those flops already drive the queues and the select
+loop, so the ECO buffers the new taps off those nets. The wires from the
+counters to the marks get a full cycle, and a mark's compare and load is a
+5-bit compare at the end of it. The snapshot's new bits are held data of the
+existing crossing and are bounded like the rest of the bus, by one core
+period. The read multiplexer's new input is a ring path of 10 ns.
+
+Each new class keeps at least +10 ps of setup at the ECO's placement and a
+hold margin before sign-off. The room flag, select loop and crossbar input
+classes, which bind A0, may lose at most 5 ps against A0 at sign-off. The
+classes are measured by ``make b0-path-classes`` before and after the ECO
+of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - class
+     - from, to
+     - budget
+   * - demand counters
+     - port register and completion flops to the demand counters
+     - +10 ps at placement
+   * - marks
+     - demand counters and control copy to the marks
+     - +10 ps at placement
+   * - snapshot bits
+     - marks to the snapshot register
+     - +10 ps at placement
+   * - shadow and read multiplexer
+     - snapshot bits to the shadow, shadow to the packet register
+     - +10 ps at placement
+   * - room flag, select loop, crossbar inputs
+     - as in A0
+     - at most 5 ps below A0 at sign-off
+
+Scan
+----
+
+Every new flop is a scan flop of the type that the layout uses (``SDFH``).
+The demand counters, marks and snapshot bits join the nearest of chains 0 to
+14, and the shadow bits chain 15, each inserted between two neighbours of
+the same clock-gate group (the ungated core clock, the snapshot gate or the
+ring clock), so no chain crosses a domain or changes the order of its gated
+groups. The scan shift simulation runs through all 16 chains of each B0
+netlist.
+
+Source and layouts
+------------------
+
+A0's RTL, testbench and scripts stay as released, so that ``make layout``,
+``make eco`` and ``make layout-1g`` rebuild route-11, eco-3 and 1g-6 from the
+same checkout and A0's sign-off still runs. B0's changes are the patches
+``eco/b0/rtl.patch`` and ``eco/b0/tb.patch``, which ``make b0-sources``
+applies to copies of ``rtl/`` and ``tb/`` under ``build/b0/src``. The design
+files ``design_b0.json`` and ``design_1g_b0.json`` name those copies.
+
+The ECO synthesizes the B0 RTL with the late kit's cells and bans at each
+grade's period, copies the fan-in cones of the new and changed registers into
+the start database under the registers' synthesized names, and removes the
+gates that no longer drive anything. New cells go to free sites next to their
+fan-in and fan-out while every start cell is locked. New flops hang on the
+nearest existing leaf clock net of their gating group, so no clock gate or
+tree buffer is added, and are stitched into chains as above. The ECO repairs
+setup and hold on the late kit's parasitics and routes incrementally. It
+reports the cells that it added, removed, resized and moved and the nets that
+it rerouted. Macros, pins, outline, supply straps and every start cell stay
+where they were, and the B0 layouts keep A0's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - level
+     - start
+     - configuration
+     - limits
+   * - ``fennec_l2s_b0``
+     - eco-3
+     - ``signoff/fennec_l2s_b0.toml``
+     - the 800 MHz block's
+   * - ``fennec_l2s_1g_b0``
+     - 1g-6
+     - ``signoff/fennec_l2s_1g_b0.toml``
+     - the 1 GHz grade's
+
+Each B0 configuration has a frozen table that keeps the ports, pins, pin
+order, outline, placement and clock tree of its start, with the new sinks
+and the removed gates listed as exceptions, and goals of its own on the
+change's figures. Its equivalence checks prove the B0 netlist against the B0
+RTL and against its synthesized netlist.
+
+
 Protocol model check
 ====================
 

@@ -1,5 +1,4 @@
-# the 800 MHz block's design file, modes and the port budgets that the specification gives no limit
-design = "design.json"
+# the 800 MHz block's modes and the port budgets that the specification gives no limit
 
 [[mode]]
 name = "func"

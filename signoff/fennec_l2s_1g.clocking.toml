@@ -1,5 +1,4 @@
-# the 1 GHz grade's design file, modes and the port budgets that the specification gives no limit
-design = "design_1g.json"
+# the 1 GHz grade's modes and the port budgets that the specification gives no limit
 
 [[mode]]
 name = "func"

@@ -1,4 +1,5 @@
 include = ["signoff/fennec_l2s_1g.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s_1g.clocking.toml"]
+design = "design_1g.json"
 
 # the 1 GHz grade, built on the late kit from synthesis on
 [files]

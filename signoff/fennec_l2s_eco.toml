@@ -1,4 +1,5 @@
 include = ["signoff/fennec_l2s.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s.clocking.toml", "signoff/fennec_l2s_eco.moved.toml"]
+design = "design.json"
 
 # the ECO of the frozen layout for the late kit
 [files]

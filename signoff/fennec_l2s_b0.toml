@@ -1,0 +1,32 @@
+include = ["signoff/fennec_l2s.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s.clocking.toml"]
+design = "design_b0.json"
+
+# revision B0 at 800 MHz: the functional ECO of eco-3 on the late kit
+[files]
+synth = "build/b0/synth/fennec_l2s.v"
+def = "build/b0_eco/eco.def"
+gds = "build/b0_eco/eco.gds"
+
+# The B0 netlist is synthesized on the late kit, so neither it nor the ECO's layout holds a banned cell. The
+# 250407 release of SIMPLE_RVT_FF is left out, because the 211120 name links to it.
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[0-2]*.lib*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+# Logic is left out, since B0 adds registers and their cones, and the equivalence checks prove the function
+# against the B0 RTL and its synthesized netlist.
+[frozen]
+start = "build/eco/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "revision B0 is a functional ECO on eco-3's routed database: start cells, macros, pins and the clock tree stay, new cells go to free sites"

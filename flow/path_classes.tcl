@@ -2,6 +2,12 @@ source [file dirname [info script]]/config.tcl
 
 # setup slack by path class, at the slow corner, on one stage's database
 set stage $::env(STAGE)
+# a layout on the late kit is timed with its Liberty and layer RC
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
+    source [file dirname [info script]]/../eco/kit_liberty.tcl
+    set liberty_files [kit_files $liberty_files $::env(KIT_DIR)]
+    set rc_setup $::env(KIT_DIR)/setRC.tcl
+}
 foreach lef $lef_files { read_lef $lef }
 foreach liberty $liberty_files { read_liberty $liberty }
 read_db $build_dir/$stage.odb
@@ -46,6 +52,22 @@ set classes [list \
     to_macros [list -to $macros] \
     all [list] \
 ]
+
+# revision B0's registers, bits low to high of each
+proc register_bits {base low high} {
+    set cells {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend cells {*}[registers "$base\\\[$bit\\\]*"] }
+    if {[llength $cells] != $high - $low + 1} { error "path classes: [llength $cells] registers of $base, bits $low to $high" }
+    return $cells
+}
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B0"} {
+    lappend classes \
+        demand_counters [list -to [register_bits u_req_in.demand 0 19]] \
+        marks [list -to [register_bits u_counters.mark 0 19]] \
+        snapshot_marks [list -to [register_bits u_counters.snap_data 98 117]] \
+        shadow_marks [list -to [register_bits u_ring_node.shadow 98 117]] \
+        read_multiplexer [list -to [register_bits u_ring_node.ring_out_data 0 19]]
+}
 foreach {class arguments} $classes {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
     if {[llength $paths] == 0} { error "path classes: no path in class $class" }

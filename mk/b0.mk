@@ -62,3 +62,74 @@ endef
 $(eval $(call b0_synth_rules,$(B0),$(FUNC_SDC)))
 $(eval $(call b0_synth_rules,$(B0_1G),constraints/fennec_l2s_1g_func.sdc))
 
+# the ECO of each grade's released layout: eco-3 at 800 MHz and 1g-6 at 1 GHz
+B0_ECO := build/b0_eco
+
+include tools/b0.mk
+
+.PHONY: b0-eco b0-checks b0-layout-equivalence
+
+b0-eco: $(B0_ECO)/final.gds
+b0-checks: $(B0_ECO)/checks/passed
+b0-layout-equivalence: $(B0_ECO)/layout_equivalence/passed
+
+# $(1) build folder, $(2) start database, $(3) B0 synthesis folder, $(4) constraints, $(5) grade settings
+define b0_eco_rules
+$(1)/eco.stamp: $(2) $(3)/fennec_l2s.v eco/b0/registers.txt eco/b0_cones.py eco/b0_eco.tcl eco/kit_liberty.tcl \
+  flow/config.tcl flow/report.tcl flow/extract.tcl $(4) $(5) $(KIT)/inputs.sha256 $(KIT)/dont_use.txt tools/b0.mk $(LAYOUT_HOOKS) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/final.def: $(1)/eco.stamp
+	eco/b0_cones.py --netlist $(3)/fennec_l2s.v --registers eco/b0/registers.txt --out $(1)/cones.tcl
+	$$(call run_b0_eco,$(1),$(2),$(3)/fennec_l2s.v,$(4),$(5))
+
+$(1)/final.gds: $(1)/final.def flow/stream.py
+	$$(call run_stream,$(1)/final.def,$$@)
+
+# the ECO's netlist against the B0 netlist it was built from
+$(1)/layout_equivalence/passed: BUILD = $(1)
+$(1)/layout_equivalence/passed: NETLIST = $(3)/fennec_l2s.v
+$(1)/layout_equivalence/passed: $(1)/final.def
+	$$(call run_layout_equivalence,$(1)/final.v)
+	touch $$@
+
+# no banned cell, the start's outline, pins and macros, and scan shift through every chain
+$(1)/checks/passed: $(1)/final.def $(2:.odb=.def)
+	@mkdir -p $$(@D)
+	eco/check_banned.py --banned $(KIT)/dont_use.txt --netlist $(1)/final.v --def $(1)/final.def
+	eco/check_unchanged.py --start $(2:.odb=.def) --eco $(1)/final.def
+	$(MAKE) --no-print-directory scan-sim CHECKS=$(1)/checks SCAN_NETLIST=$(1)/final.v
+	touch $$@
+endef
+
+$(eval $(call b0_eco_rules,$(B0_ECO),$(ECO)/eco.odb,$(B0)/synth,$(FUNC_SDC),))
+
+# setup slack by path class at the ECO's placement and on its final layout, with B0's own classes,
+# and the released start's final layout by the same script
+.PHONY: b0-path-classes
+
+# $(1) ECO folder, $(2) start folder, $(3) start database, $(4) its parasitics, $(5) constraints, $(6) grade settings
+define b0_class_rules
+$(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: export KIT_DIR = $(KIT)
+$(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: export GRADE_TCL = $(6)
+$(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: FUNC_SDC = $(5)
+$(1)/classes_placed.log $(1)/classes_final.log: export REVISION = B0
+$(1)/classes_placed.log $(1)/classes_final.log: BUILD = $(1)
+$(2)/classes_final.log: BUILD = $(2)
+
+$(1)/classes_%.log: $(1)/final.def flow/path_classes.tcl
+	$$(call run_path_classes,$$*)
+
+# the start's final layout under the names that the script reads
+$(2)/classes_final.log: $(3) $(4) flow/path_classes.tcl
+	@mkdir -p $(2)
+	ln -sfn $$(abspath $(3)) $(2)/final.odb
+	ln -sfn $$(abspath $(4)) $(2)/final.spef
+	$$(call run_path_classes,final)
+endef
+
+$(eval $(call b0_class_rules,$(B0_ECO),$(B0_ECO)/start,$(ECO)/eco.odb,$(ECO)/eco.spef,$(FUNC_SDC),))
+
+b0-path-classes: $(B0_ECO)/start/classes_final.log $(B0_ECO)/classes_placed.log $(B0_ECO)/classes_final.log

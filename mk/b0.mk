@@ -64,14 +64,18 @@ $(eval $(call b0_synth_rules,$(B0_1G),constraints/fennec_l2s_1g_func.sdc))
 
 # the ECO of each grade's released layout: eco-3 at 800 MHz and 1g-6 at 1 GHz
 B0_ECO := build/b0_eco
+B0_ECO_1G := build/b0_eco_1g
 
 include tools/b0.mk
 
-.PHONY: b0-eco b0-checks b0-layout-equivalence
+.PHONY: b0-eco b0-eco-1g b0-checks b0-checks-1g b0-layout-equivalence b0-layout-equivalence-1g
 
 b0-eco: $(B0_ECO)/final.gds
+b0-eco-1g: $(B0_ECO_1G)/final.gds
 b0-checks: $(B0_ECO)/checks/passed
+b0-checks-1g: $(B0_ECO_1G)/checks/passed
 b0-layout-equivalence: $(B0_ECO)/layout_equivalence/passed
+b0-layout-equivalence-1g: $(B0_ECO_1G)/layout_equivalence/passed
 
 # $(1) build folder, $(2) start database, $(3) B0 synthesis folder, $(4) constraints, $(5) grade settings
 define b0_eco_rules
@@ -105,10 +109,14 @@ $(1)/checks/passed: $(1)/final.def $(2:.odb=.def)
 endef
 
 $(eval $(call b0_eco_rules,$(B0_ECO),$(ECO)/eco.odb,$(B0)/synth,$(FUNC_SDC),))
+$(B0_ECO_1G)/final.gds: STREAM_FLAVOURS = L R SL
+$(B0_ECO_1G)/layout_equivalence/passed: EQUIVALENCE_LIBERTY = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+$(eval $(call b0_eco_rules,$(B0_ECO_1G),$(GRADE_1G)/final.odb,$(B0_1G)/synth,constraints/fennec_l2s_1g_func.sdc,flow/grade_1g.tcl))
 
 # setup slack by path class at the ECO's placement and on its final layout, with B0's own classes,
 # and the released start's final layout by the same script
-.PHONY: b0-path-classes
+.PHONY: b0-path-classes b0-path-classes-1g
 
 # $(1) ECO folder, $(2) start folder, $(3) start database, $(4) its parasitics, $(5) constraints, $(6) grade settings
 define b0_class_rules
@@ -131,5 +139,8 @@ $(2)/classes_final.log: $(3) $(4) flow/path_classes.tcl
 endef
 
 $(eval $(call b0_class_rules,$(B0_ECO),$(B0_ECO)/start,$(ECO)/eco.odb,$(ECO)/eco.spef,$(FUNC_SDC),))
+$(eval $(call b0_class_rules,$(B0_ECO_1G),$(B0_ECO_1G)/start,$(GRADE_1G)/final.odb,$(GRADE_1G)/final.spef,constraints/fennec_l2s_1g_func.sdc,flow/grade_1g.tcl))
 
 b0-path-classes: $(B0_ECO)/start/classes_final.log $(B0_ECO)/classes_placed.log $(B0_ECO)/classes_final.log
+b0-path-classes-1g: $(B0_ECO_1G)/start/classes_final.log $(B0_ECO_1G)/classes_placed.log $(B0_ECO_1G)/classes_final.log
+

@@ -144,3 +144,33 @@ $(eval $(call b0_class_rules,$(B0_ECO_1G),$(B0_ECO_1G)/start,$(GRADE_1G)/final.o
 b0-path-classes: $(B0_ECO)/start/classes_final.log $(B0_ECO)/classes_placed.log $(B0_ECO)/classes_final.log
 b0-path-classes-1g: $(B0_ECO_1G)/start/classes_final.log $(B0_ECO_1G)/classes_placed.log $(B0_ECO_1G)/classes_final.log
 
+# bad inputs of the cone script and of the ECO's register check
+.PHONY: b0-cases
+b0-cases: CASES := $(B0)/cases
+b0-cases: $(B0_ECO)/final.def
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@$(call edit,eco/b0/registers.txt,tests/cases/b0_register_unknown.sed,$(CASES)/register_unknown.list)
+	@$(call expect_failure,register_unknown,eco/b0_cones.py --netlist $(B0)/synth/fennec_l2s.v --registers $(CASES)/register_unknown.list --out $(CASES)/cones.tcl,^b0_cones: listed register u_counters.mark\[20\] is not in the netlist)
+	@$(call edit,eco/b0/registers.txt,tests/cases/b0_registers_garbled.sed,$(CASES)/registers_garbled.list)
+	@$(call expect_failure,registers_garbled,eco/b0_cones.py --netlist $(B0)/synth/fennec_l2s.v --registers $(CASES)/registers_garbled.list --out $(CASES)/cones.tcl,^b0_cones: .*unparsed line)
+	@$(call expect_failure,netlist_missing,eco/b0_cones.py --netlist $(CASES)/no_such.v --registers eco/b0/registers.txt --out $(CASES)/cones.tcl,^b0_cones: .*no such file)
+	@mkdir -p $(CASES)/changed_as_new
+	@$(call edit,$(B0_ECO)/cones.tcl,tests/cases/b0_changed_as_new.sed,$(CASES)/changed_as_new/cones.tcl)
+	@$(call expect_failure,changed_as_new,$(MAKE) --no-print-directory b0-eco-case B0_CASE=$(CASES)/changed_as_new,register faults.*new register u_ring_node.ring_out_data.* is in the start layout)
+	@mkdir -p $(CASES)/classes
+	@ln -sfn $(abspath $(ECO)/eco.odb) $(CASES)/classes/final.odb
+	@ln -sfn $(abspath $(ECO)/eco.spef) $(CASES)/classes/final.spef
+	@$(call expect_failure,classes_on_a0,$(MAKE) --no-print-directory b0-classes-case BUILD=$(CASES)/classes,path classes: 0 registers of u_req_in.demand)
+	@echo "b0-cases: PASS (every bad input failed its check)"
+
+# B0's path classes on eco-3, which has none of B0's registers
+.PHONY: b0-classes-case
+b0-classes-case: export KIT_DIR = $(KIT)
+b0-classes-case: export REVISION = B0
+b0-classes-case:
+	$(call run_path_classes,final)
+
+# the 800 MHz ECO on the cone data in B0_CASE
+.PHONY: b0-eco-case
+b0-eco-case:
+	$(call run_b0_eco,$(B0_CASE),$(ECO)/eco.odb,$(B0)/synth/fennec_l2s.v,$(FUNC_SDC),)

@@ -1,0 +1,1 @@
+0,/^    {changed /s/^    {changed /    {new /

@@ -11,6 +11,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICGx")
 BUFFER = re.compile(r"^BUFx")
 MACRO = re.compile(r"^fake(ram|regfile)")
+GENERATED = re.compile(r"^_\d+_$")
 ENTRY = re.compile(r"^(new|changed)\s+(\S+)\[(\d+):(\d+)\]$")
 
 
@@ -112,8 +113,10 @@ class Cones:
     def boundary(self, instance):
         if instance == "PORT":
             return True
+        # cells that the RTL names, such as the reset bypass, are in the start layout under the same name
         master = self.master(instance)
-        return SEQUENTIAL.match(master) or CLOCK_GATE.match(master) or MACRO.match(master)
+        kept = not GENERATED.match(instance)
+        return SEQUENTIAL.match(master) or CLOCK_GATE.match(master) or MACRO.match(master) or kept
 
     def cone(self, register):
         """Gates behind the register's D pin, and the nets where the cone meets a boundary."""
@@ -228,8 +231,12 @@ def main():
         elif instance in new_registers:
             continue
         else:
-            # a core register's output is buffered off its existing path; ring registers have nanoseconds to spare
-            core = SEQUENTIAL.match(cones.master(instance)) and cones.clock_of(instance) != "port clk_ring"
+            # a core register's output and a named cell's are buffered off their existing path; ring registers
+            # have nanoseconds to spare
+            if SEQUENTIAL.match(cones.master(instance)):
+                core = cones.clock_of(instance) != "port clk_ring"
+            else:
+                core = True
             source = f"pin {tcl_word(odb_name(instance))} {tcl_word(pin)} {1 if core else 0}"
         tapped += 1
         lines.append(f"    {{{tcl_word(net_name(net))} {source}}}")

@@ -341,7 +341,15 @@ foreach inst [$block getInsts] {
 }
 
 # new flops on the leaf clock net and the scan enable net of the nearest flop of their group
+# A leaf net takes at most a fifth more sinks (four at least), because a bunch of new sinks on one leaf
+# delays its clock against the rest of the tree and costs hold on the start's paths into it.
 set leaf_count [dict create]
+proc leaf_room {net} {
+    global leaf_count
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    set taken [expr {[dict exists $leaf_count [$net getName]] ? [dict get $leaf_count [$net getName]] : 0}]
+    expr {$taken < max(4, $sinks / 5)}
+}
 foreach name [dict keys $register_clocks] {
     set group [dict get $register_clocks $name]
     if {![dict exists $leaves $group]} { error "b0 eco: no leaf clock net of $group for $name" }
@@ -350,6 +358,7 @@ foreach name [dict keys $register_clocks] {
     set best ""
     foreach entry [dict get $leaves $group] {
         lassign $entry flop net
+        if {![leaf_room $net]} continue
         lassign [centre $flop] fx fy
         set length [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$best eq "" || $length < $best} {
@@ -358,6 +367,7 @@ foreach name [dict keys $register_clocks] {
             set best_flop $flop
         }
     }
+    if {$best eq ""} { error "b0 eco: every leaf clock net of $group is full" }
     connect $inst CLK $best_net
     connect $inst SE [[$best_flop findITerm SE] getNet]
     dict set flop_groups $name $group
@@ -455,8 +465,32 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# nets of the start layout that no edit touched keep their cells, so the repair acts on the change alone
+# The data and scan inputs of start flops on a leaf clock net that took new sinks are left free, since that clock
+# now comes later.
+set released [dict create]
+foreach leaf [dict keys $leaf_count] {
+    foreach sink [[$block findNet $leaf] getITerms] {
+        if {![$sink isInputSignal]} continue
+        foreach pin {D SI} {
+            set iterm [[$sink getInst] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set released [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net isDoNotTouch] || ![dict exists $start_wires $name] || [dict exists $touched $name]} continue
+    if {[dict exists $released $name]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+puts "b0 start nets held from the repair [llength $held], left free behind leaves with new sinks [dict size $released]"
 set rc_rules $kit_dir/rcx_patterns.rules
 source $::env(ROUTED_REPAIR_TCL)
+foreach net $held { $net setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 filler_placement $fill_cells
 global_connect

@@ -1,0 +1,62 @@
+# revision B0: sign-off, own checks and hand-off views of both B0 layouts
+B0_CHECKS := build/checks_b0
+B0_CHECKS_1G := build/checks_1g_b0
+B0_LIMITS := signoff/fennec_l2s.limits.toml
+B0_HANDOFF_VIEWS = $(HANDOFF_VIEWS) final.gds final.spef
+
+.PHONY: b0-signoff b0-signoff-1g b0-own-checks b0-own-checks-1g b0-handoff b0-handoff-1g b0-lef-compare b0-lef-compare-1g
+
+# each B0 level: its ECO, its sign-off and the project's own checks, with one exit status
+b0-signoff: kit
+	status=0; \
+	$(MAKE) --no-print-directory b0-eco || status=1; \
+	signoff run signoff/fennec_l2s_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_b0 || status=1; \
+	$(MAKE) --no-print-directory b0-own-checks || status=1; \
+	exit $$status
+
+b0-signoff-1g: kit
+	status=0; \
+	$(MAKE) --no-print-directory b0-eco-1g || status=1; \
+	signoff run signoff/fennec_l2s_1g_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g_b0 || status=1; \
+	$(MAKE) --no-print-directory b0-own-checks-1g || status=1; \
+	exit $$status
+
+# no banned cell, the start's outline, pins and macros, scan shift through all 16 chains, the floorplan
+# targets, the SLVT share with no SLVT register, and the LEF against A0's
+b0-own-checks: b0-checks b0-handoff
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan check-cells CHECKS=$(B0_CHECKS) CHECK_DEF=$(B0_ECO)/final.def \
+	  CHECK_NETLIST=$(B0_ECO)/final.v CELLS_OPTIONS="--limits $(B0_LIMITS) --no-slvt-sequential" || status=1; \
+	$(MAKE) --no-print-directory b0-lef-compare || status=1; \
+	exit $$status
+
+b0-own-checks-1g: b0-checks-1g b0-handoff-1g
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan check-cells $(GRADE_1G_CHECK_VARS) CHECKS=$(B0_CHECKS_1G) \
+	  CHECK_DEF=$(B0_ECO_1G)/final.def CHECK_NETLIST=$(B0_ECO_1G)/final.v || status=1; \
+	$(MAKE) --no-print-directory b0-lef-compare-1g || status=1; \
+	exit $$status
+
+# A0's LEF comes from make handoff; each B0 layout must keep its footprint and pins
+b0-lef-compare:
+	@mkdir -p $(B0_CHECKS)
+	@$(LEF_COMPARE) --lef $(B0_ECO)/handoff/fennec_l2s.lef > $(B0_CHECKS)/lef_compare.txt 2>&1; \
+	  status=$$?; cat $(B0_CHECKS)/lef_compare.txt; exit $$status
+
+b0-lef-compare-1g:
+	@mkdir -p $(B0_CHECKS_1G)
+	@$(LEF_COMPARE) --lef $(B0_ECO_1G)/handoff/fennec_l2s.lef > $(B0_CHECKS_1G)/lef_compare.txt 2>&1; \
+	  status=$$?; cat $(B0_CHECKS_1G)/lef_compare.txt; exit $$status
+
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF on the late kit, netlist, SPEF and both modes' constraints
+b0-handoff: $(B0_ECO)/final.gds flow/handoff.tcl eco/kit_liberty.tcl
+	$(call run_b0_handoff,$(B0_ECO),$(B0)/synth/fennec_l2s.v,$(FUNC_SDC),$(SHIFT_SDC),)
+	cp $(B0_ECO)/final.gds $(B0_ECO)/final.spef $(B0_ECO)/handoff/
+	@for view in $(B0_HANDOFF_VIEWS); do test -s $(B0_ECO)/handoff/$$view || { echo "b0-handoff: no $$view written"; exit 1; }; done
+	ls $(B0_ECO)/handoff
+
+b0-handoff-1g: $(B0_ECO_1G)/final.gds flow/handoff.tcl eco/kit_liberty.tcl
+	$(call run_b0_handoff,$(B0_ECO_1G),$(B0_1G)/synth/fennec_l2s.v,constraints/fennec_l2s_1g_func.sdc,constraints/fennec_l2s_1g_shift.sdc,flow/grade_1g.tcl)
+	cp $(B0_ECO_1G)/final.gds $(B0_ECO_1G)/final.spef $(B0_ECO_1G)/handoff/
+	@for view in $(B0_HANDOFF_VIEWS); do test -s $(B0_ECO_1G)/handoff/$$view || { echo "b0-handoff-1g: no $$view written"; exit 1; }; done
+	ls $(B0_ECO_1G)/handoff

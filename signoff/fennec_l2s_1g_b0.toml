@@ -4,8 +4,8 @@ design = "design_1g_b0.json"
 # revision B0 of the 1 GHz grade: the functional ECO of 1g-6 on the late kit
 [files]
 synth = "build/b0_1g/synth/fennec_l2s.v"
-def = "build/b0_eco_1g/eco.def"
-gds = "build/b0_eco_1g/eco.gds"
+def = "build/b0_eco_1g/final.def"
+gds = "build/b0_eco_1g/final.gds"
 
 # The B0 netlist is synthesized on the late kit, so neither it nor the ECO's layout holds a banned cell. The
 # 250407 release of SIMPLE_RVT_FF is left out, because the 211120 name links to it.

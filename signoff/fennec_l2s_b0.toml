@@ -4,8 +4,8 @@ design = "design_b0.json"
 # revision B0 at 800 MHz: the functional ECO of eco-3 on the late kit
 [files]
 synth = "build/b0/synth/fennec_l2s.v"
-def = "build/b0_eco/eco.def"
-gds = "build/b0_eco/eco.gds"
+def = "build/b0_eco/final.def"
+gds = "build/b0_eco/final.gds"
 
 # The B0 netlist is synthesized on the late kit, so neither it nor the ECO's layout holds a banned cell. The
 # 250407 release of SIMPLE_RVT_FF is left out, because the 211120 name links to it.

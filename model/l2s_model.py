@@ -25,6 +25,23 @@ QUEUE_DEPTHS = range(6, 13)
 # t0 is the grant cycle, the outcome is applied at the end of t3
 OUTCOME_STAGE = 3
 
+# ring registers
+REG_CONTROL = 0
+REG_STATUS = 1
+REG_HIT = 2
+REG_MISS = 3
+REG_CONFLICT = 4
+REG_MARKS = 5
+CONTROL_DEFAULT = 0x0000_0001
+CONTROL_READABLE = 0x0000_FF05
+CONTROL_ENABLE = 0x1
+CONTROL_CLEAR = 0x2
+STATUS_INIT_DONE = 0x1
+MARK_BITS = 5
+
+# register 5 reads 0 in revision A0
+REVISIONS = ("A0", "B0")
+
 CUSTOMER_FIGURES = {6: 0.85, 8: 0.90, 12: 0.95}
 
 
@@ -256,6 +273,61 @@ def responses_by_source(responses):
     return order
 
 
+# ring registers, as the core holds them
+
+class Registers:
+
+    def __init__(self, revision="B0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {', '.join(REVISIONS)}")
+        self.revision = revision
+        self.control = CONTROL_DEFAULT
+        self.counts = {REG_HIT: 0, REG_MISS: 0, REG_CONFLICT: 0}
+        self.marks = [0] * NUM_BANKS
+        self.clear_pending = False
+
+    @property
+    def enabled(self):
+        return bool(self.control & CONTROL_ENABLE)
+
+    # a clear takes effect at the next edge, with the counters
+    def write(self, address, value):
+        if address != REG_CONTROL:
+            return
+        if value & CONTROL_CLEAR:
+            self.clear_pending = True
+        self.control = value & CONTROL_READABLE
+
+    def count(self, address, amount=1):
+        if self.enabled:
+            self.counts[address] = (self.counts[address] + amount) & 0xFFFF_FFFF
+
+    # The clear's own edge includes no demand. Demand is given whether
+    # counting is on or off, and only the edges with counting on take it.
+    def edge(self, demand):
+        if self.clear_pending:
+            self.clear_pending = False
+            self.counts = dict.fromkeys(self.counts, 0)
+            self.marks = [0] * NUM_BANKS
+        elif self.enabled:
+            self.marks = [max(mark, count) for mark, count in zip(self.marks, demand)]
+
+    def core_reset(self):
+        self.counts = dict.fromkeys(self.counts, 0)
+        self.marks = [0] * NUM_BANKS
+
+    def read(self, address):
+        if address == REG_CONTROL:
+            return self.control
+        if address == REG_STATUS:
+            return STATUS_INIT_DONE
+        if address in self.counts:
+            return self.counts[address]
+        if address == REG_MARKS and self.revision != "A0":
+            return sum(mark << (MARK_BITS * bank) for bank, mark in enumerate(self.marks))
+        return 0
+
+
 # throughput model
 
 @dataclass(eq=False)
@@ -282,8 +354,12 @@ class Throughput:
         return self.responses / self.cycles
 
 
+# With hold_fills every entry is a miss whose fill never comes, so no entry completes.
+# registers, when given, take each cycle's demand: a bank's queue entries and its
+# requests in the input FIFO.
 def measure_throughput(depth, cycles=200_000, warmup=2_000, seed=1, sources=1, lines=0,
-                       banks=NUM_BANKS, slots=SLOTS, outcome_stage=OUTCOME_STAGE, trace=None):
+                       banks=NUM_BANKS, slots=SLOTS, outcome_stage=OUTCOME_STAGE, trace=None,
+                       registers=None, hold_fills=False, marks_trace=None):
     rng = random.Random(seed)
     queues = [[] for _ in range(NUM_BANKS)]
     last_start = [None] * NUM_BANKS
@@ -317,7 +393,7 @@ def measure_throughput(depth, cycles=200_000, warmup=2_000, seed=1, sources=1, l
         completing = None
         for bank in range(NUM_BANKS):
             for entry in queues[bank]:
-                if entry.granted is not None and entry.granted + outcome_stage == cycle:
+                if entry.granted is not None and entry.granted + outcome_stage == cycle and not hold_fills:
                     completing = entry
 
         # admission
@@ -359,6 +435,13 @@ def measure_throughput(depth, cycles=200_000, warmup=2_000, seed=1, sources=1, l
                     slot[1] = cycle + 1
         if admitted is not None:
             queues[admitted.line % NUM_BANKS].append(admitted)
+        if registers is not None:
+            demand = [len(queue) for queue in queues]
+            for entry in waiting:
+                demand[entry.line % NUM_BANKS] += 1
+            registers.edge(demand)
+            if marks_trace is not None:
+                marks_trace.append(list(registers.marks))
 
         # crossbar, which sends on a credit the cycle after its pulse
         while credit_returns and credit_returns[0] < cycle:
@@ -386,6 +469,18 @@ def print_throughput(arguments):
               f"  {result.head_stalled / result.cycles:>12.4f}")
     print(f"seed {arguments.seed}, {arguments.cycles} cycles measured after {arguments.warmup},"
           f" sources {arguments.sources}, lines {arguments.lines or 'all distinct'}")
+
+
+def print_marks(arguments):
+    print(f"{'depth':>5}  {'register 5':>10}  {'bank marks':>14}")
+    for depth in arguments.depths:
+        registers = Registers(arguments.revision)
+        measure_throughput(depth, arguments.cycles, 0, arguments.seed, banks=arguments.banks,
+                           registers=registers, hold_fills=arguments.hold_fills)
+        marks = " ".join(f"{mark:>2}" for mark in registers.marks)
+        print(f"{depth:>5}  {registers.read(REG_MARKS):#010x}  {marks:>14}")
+    print(f"revision {arguments.revision}, seed {arguments.seed}, {arguments.cycles} cycles,"
+          f" banks {arguments.banks}, fills {'held' if arguments.hold_fills else 'at once'}")
 
 
 def read_requests(path):
@@ -436,6 +531,15 @@ def main(argv=None):
     throughput.add_argument("--lines", type=int, default=0,
                             help="distinct lines in the workload, 0 for no same-line requests")
     throughput.set_defaults(action=print_throughput)
+
+    marks = commands.add_parser("marks", help="queue demand marks of one request a cycle against QUEUE_DEPTH")
+    marks.add_argument("--depths", type=int, nargs="+", default=list(QUEUE_DEPTHS))
+    marks.add_argument("--cycles", type=int, default=2_000)
+    marks.add_argument("--seed", type=int, default=1)
+    marks.add_argument("--banks", type=int, default=1, help="banks that the requests go to, from bank 0")
+    marks.add_argument("--hold-fills", action="store_true", help="every request misses and no fill comes")
+    marks.add_argument("--revision", choices=REVISIONS, default="B0")
+    marks.set_defaults(action=print_marks)
 
     run = commands.add_parser("run", help="responses and memory traffic for a request file")
     run.add_argument("file", help="lines of 'opcode address tag [mask [data]]' or 'memory line data'")

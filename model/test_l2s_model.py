@@ -1,8 +1,9 @@
 import pytest
 
-from l2s_model import (OP_FLUSH, OP_READ, OP_RESERVED, OP_WRITE, STATUS_ERROR, STATUS_OK,
-                       Request, Response, Slice, bank_of, line_of, main, measure_throughput,
-                       responses_by_source, set_of, slice_local_address, slice_of)
+from l2s_model import (INPUT_FIFO_DEPTH, OP_FLUSH, OP_READ, OP_RESERVED, OP_WRITE, REG_CONTROL, REG_HIT,
+                       REG_MARKS, STATUS_ERROR, STATUS_OK, Registers, Request, Response, Slice, bank_of,
+                       line_of, main, measure_throughput, responses_by_source, set_of, slice_local_address,
+                       slice_of)
 
 LINE_A = 0x12_3456_7880
 LINE_B = 0x00_0000_2020
@@ -165,3 +166,80 @@ def test_chip_addresses_use_an_eighth(interleave_lines, banks_used):
     _, (hits, _) = read_twice(addresses)
     assert hits <= 32 * 8
 
+
+
+# queue demand marks
+
+# a full queue stalls the input FIFO, which the crossbar's 8 credits fill
+@pytest.mark.parametrize("depth", [6, 8, 12])
+def test_burst_to_one_bank_marks_depth_and_fifo(depth):
+    registers = Registers("B0")
+    measure_throughput(depth, cycles=300, warmup=0, banks=1, registers=registers, hold_fills=True)
+    assert registers.marks == [depth + INPUT_FIFO_DEPTH, 0, 0, 0]
+    assert registers.read(REG_MARKS) == depth + INPUT_FIFO_DEPTH
+
+
+def test_revision_a0_reads_register_5_as_zero():
+    registers = Registers("A0")
+    measure_throughput(8, cycles=300, warmup=0, banks=1, registers=registers, hold_fills=True)
+    assert registers.marks[0] == 16
+    assert registers.read(REG_MARKS) == 0
+    with pytest.raises(ValueError):
+        Registers("C0")
+
+
+def test_mark_fields_and_unused_addresses():
+    registers = Registers()
+    registers.edge([16, 13, 10, 15])
+    assert registers.read(REG_MARKS) == 16 | 13 << 5 | 10 << 10 | 15 << 15
+    assert all(registers.read(address) == 0 for address in range(6, 256))
+    registers.write(REG_MARKS, 0xFFFF_FFFF)
+    assert registers.read(REG_MARKS) == 16 | 13 << 5 | 10 << 10 | 15 << 15
+
+
+def test_marks_are_monotone_and_bounded():
+    trace = []
+    registers = Registers()
+    measure_throughput(8, cycles=3_000, warmup=0, banks=2, registers=registers, marks_trace=trace)
+    for before, after in zip(trace, trace[1:]):
+        assert all(late >= early for early, late in zip(before, after))
+    assert 8 <= trace[-1][0] <= 8 + INPUT_FIFO_DEPTH
+    assert trace[-1][2:] == [0, 0]
+
+
+def test_clear_skips_its_own_edge():
+    registers = Registers()
+    registers.edge([3, 1, 0, 0])
+    registers.count(REG_HIT, 5)
+    registers.write(REG_CONTROL, 0x3)
+    assert registers.read(REG_CONTROL) == 0x1
+    registers.edge([7, 0, 0, 0])
+    assert registers.marks == [0, 0, 0, 0]
+    assert registers.read(REG_HIT) == 0
+    registers.edge([2, 0, 0, 0])
+    assert registers.marks == [2, 0, 0, 0]
+
+
+def test_counter_enable_leaves_marks():
+    registers = Registers()
+    registers.edge([4, 0, 0, 0])
+    registers.write(REG_CONTROL, 0x0)
+    registers.edge([9, 9, 0, 0])
+    assert registers.marks == [4, 0, 0, 0]
+
+    # demand held over the switch is taken at the first edge with counting on
+    registers.write(REG_CONTROL, 0x1)
+    registers.edge([1, 9, 0, 0])
+    assert registers.marks == [4, 9, 0, 0]
+
+
+def test_clear_in_a_held_burst():
+    registers = Registers()
+    measure_throughput(8, cycles=100, warmup=0, banks=1, registers=registers, hold_fills=True)
+    registers.write(REG_CONTROL, 0x3)
+    registers.edge([16, 0, 0, 0])
+    assert registers.marks == [0, 0, 0, 0]
+    registers.edge([16, 0, 0, 0])
+    assert registers.marks == [16, 0, 0, 0]
+    registers.core_reset()
+    assert registers.read(REG_MARKS) == 0

@@ -29,9 +29,9 @@
 +  int mark_high_cleared [4];
 +  int clear_ring_cycle;
 +  logic [31:0] marks_last;
++  int marks_cold;
 +
 +  // commands sent one a ring cycle, and what this slice's reads returned
-+  int marks_cold;
 +  int sequence_start;
 +  int sequence_length;
 +  logic [31:0] sequence_data[$];

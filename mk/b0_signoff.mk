@@ -37,13 +37,16 @@ b0-own-checks-1g: b0-checks-1g b0-handoff-1g
 	$(MAKE) --no-print-directory b0-lef-compare-1g || status=1; \
 	exit $$status
 
-# A0's LEF comes from make handoff; each B0 layout must keep its footprint and pins
-b0-lef-compare:
+# each B0 layout must keep A0's footprint and pins
+$(BUILD)/handoff/fennec_l2s.lef: $(BUILD)/final.def
+	$(MAKE) --no-print-directory handoff
+
+b0-lef-compare: $(BUILD)/handoff/fennec_l2s.lef
 	@mkdir -p $(B0_CHECKS)
 	@$(LEF_COMPARE) --lef $(B0_ECO)/handoff/fennec_l2s.lef > $(B0_CHECKS)/lef_compare.txt 2>&1; \
 	  status=$$?; cat $(B0_CHECKS)/lef_compare.txt; exit $$status
 
-b0-lef-compare-1g:
+b0-lef-compare-1g: $(BUILD)/handoff/fennec_l2s.lef
 	@mkdir -p $(B0_CHECKS_1G)
 	@$(LEF_COMPARE) --lef $(B0_ECO_1G)/handoff/fennec_l2s.lef > $(B0_CHECKS_1G)/lef_compare.txt 2>&1; \
 	  status=$$?; cat $(B0_CHECKS_1G)/lef_compare.txt; exit $$status

@@ -1,7 +1,7 @@
 CI := build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g
+.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g ci-b0
 
 # each step records its own verdict, so that one failure does not hide the others
 ci:
@@ -14,6 +14,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-floorplan && touch $(CI)/floorplan.passed || touch $(CI)/floorplan.failed
 	-@$(MAKE) --no-print-directory ci-kit && touch $(CI)/kit.passed || touch $(CI)/kit.failed
 	-@$(MAKE) --no-print-directory ci-1g && touch $(CI)/grade_1g.passed || touch $(CI)/grade_1g.failed
+	-@$(MAKE) --no-print-directory ci-b0 && touch $(CI)/revision_b0.passed || touch $(CI)/revision_b0.failed
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -48,9 +49,14 @@ ci-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory check-placed $(GRADE_1G_VARS)
 	signoff run signoff/fennec_l2s_1g.toml --early $(GRADE_1G)/placed.def -j $(CI_CORES) --out build/signoff/ci-1g-early
 
-# the whole sign-off, every level of both grades from a clean checkout: the layout, its sign-off and the
-# project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its own check, then
-# the 1 GHz grade's layout, its sign-off and its own checks
+# revision B0: its patches applied to copies of the RTL and bench, then its bench, mutants and coverage
+ci-b0: b0-sources
+	signoff run signoff/fennec_l2s_b0.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b0
+
+# the whole sign-off, every level of both grades and both revisions from a clean checkout: the layout, its
+# sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its
+# own check, the 1 GHz grade's layout, its sign-off and its own checks, then B0's ECO of each grade with its
+# sign-off and own checks
 # Each step runs even when an earlier one fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
 .PHONY: signoff
@@ -61,5 +67,7 @@ signoff:
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-1g || status=1; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
+	$(MAKE) --no-print-directory b0-signoff-1g || status=1; \
 	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

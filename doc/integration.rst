@@ -148,6 +148,14 @@ setting and may be written at any time. The counter clear bit (bit 1) is a
 command that clears the counters once and reads as 0, so software writes it
 once and does not write it back to 0.
 
+Revision B0 adds register 5, the queue demand marks (Fennec-L2S interface,
+section Register ring). Software that sizes a derivative's queues clears the
+counters, runs the chip's traffic with counter enable at 1, and reads register
+5 at least 32 ring cycles later. A field above 8 at the planned depth shows
+that the bank's requests waited in the input FIFO behind a full queue. In
+revision A0 the register reads 0, as does every address from 6 to 255 in both
+revisions.
+
 
 Hand-off views
 ==============
@@ -166,6 +174,15 @@ own layout on the late kit, with its constraints at the 1,000 ps period and
 the late kit's Liberty at each corner. ``make lef-compare-1g`` fails unless
 the grade's LEF has the 800 MHz block's size, class, origin and every pin's
 direction, use, layer and shapes, so either grade fits the same spot.
+
+Revision B0 changes no port, pin, clock, mode, macro or outline. Its views are
+written by ``make b0-handoff`` to ``build/b0_eco/handoff`` (from eco-3, 800
+MHz) and by ``make b0-handoff-1g`` to ``build/b0_eco_1g/handoff`` (from 1g-6),
+under the same names, with ``final.gds`` and ``final.spef``. The GDS, netlist,
+SPEF and Liberty views change, since the ECO adds about 500 cells and
+reroutes about 900 to 1,000 nets. The LEF keeps A0's footprint and pins, which
+``make b0-own-checks`` and ``b0-own-checks-1g`` compare with A0's LEF. The
+constraints are A0's, resolved on the new layouts.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +251,11 @@ direction, use, layer and shapes, so either grade fits the same spot.
      - placement, clock tree and logic are new and are not compared with
        release 1.0; outline, pins and pin order are (frozen check), and
        ``make checks-1g`` counts banned instances and compares the M9 straps
+   * - B0 sign-off
+     - ``signoff/fennec_l2s_b0.toml`` and ``fennec_l2s_1g_b0.toml`` with
+       ``design_b0.json`` and ``design_1g_b0.json``, which name the patched
+       RTL and bench under ``build/b0/src``, and each grade's clocking file
+       and limits
+     - late kit (``make b0-signoff``, ``make b0-signoff-1g``)
+     - banned instances, the SLVT share and scan shift are the project's own
+       checks (``make b0-own-checks``, ``b0-own-checks-1g``)

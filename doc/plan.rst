@@ -1323,7 +1323,8 @@ bank 0}.
 
 The 80 flops with their increment, compare and multiplexer logic, the taps
 and the repair are expected to take 400 to 700 placed cells, about 1% of the
-block.
+block. The gates of the old read multiplexer of bits 0 to 19, about a
+hundred, drive nothing once those bits take their new cone and are removed.
 
 Timing and path classes
 -----------------------

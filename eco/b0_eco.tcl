@@ -118,6 +118,12 @@ foreach entry $cone_taps {
         set bterm [$block findBTerm $port]
         if {$bterm eq "NULL"} { error "b0 eco: no port $port" }
         set net [$bterm getNet]
+        # the start drives its logic from the port's input buffer, so the new gates take that buffer's output
+        set loads [$net getITerms]
+        if {[llength $loads] == 1} {
+            set input [[lindex $loads 0] getInst]
+            if {[regexp {^(BUF|HB)} [[$input getMaster] getName]]} { set net [[$input findITerm Y] getNet] }
+        }
     } else {
         lassign $entry name kind inst_name pin buffered
         set inst [$block findInst $inst_name]

@@ -1,4 +1,4 @@
-include = ["signoff/fennec_l2s_1g.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s_1g.clocking.toml"]
+include = ["signoff/fennec_l2s_1g.limits.toml", "signoff/fennec_l2s.common.toml", "signoff/fennec_l2s_1g.clocking.toml", "signoff/fennec_l2s_1g_b0.frozen.toml"]
 design = "design_1g_b0.json"
 
 # revision B0 of the 1 GHz grade: the functional ECO of 1g-6 on the late kit
@@ -29,4 +29,28 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow_1g/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# the new flops and the removed gates are listed by name in the included exceptions
 reason = "revision B0 is a functional ECO on 1g-6's routed database: start cells, macros, pins and the clock tree stay, new cells go to free sites"
+
+# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells, about a hundred
+# gates of the old read multiplexer removed, and no start cell moved or resized
+[[goal]]
+figure = "cells_added"
+min = 400
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "b0_nets_rerouted"
+value = "nets_rerouted"

@@ -303,7 +303,7 @@
      set_control(32'h0000_0001);
      counter_traffic(1532);
      settle_ring();
-@@ -2327,6 +2438,404 @@
+@@ -2327,6 +2438,409 @@
      flush_all_and_compare("clear");
    endtask
  
@@ -576,9 +576,10 @@
 +    flush_all_and_compare("marks_enable");
 +  endtask
 +
-+  // A core reset in traffic with 6 misses held in bank 1. A read in the first
-+  // ring cycle after the release returns the last copy before the reset, one
-+  // 32 ring cycles after it returns 0, and a new burst is counted from 0.
++  // A core reset in traffic with 6 misses held in bank 1. Reads while the pin
++  // is low and in the first ring cycle after the release return the last copy
++  // before the reset, one 32 ring cycles after it returns 0, and a new burst
++  // is counted from 0.
 +  task automatic test_marks_core_reset();
 +    ring_command_t commands[$];
 +    warm(2, 0, 8, 1, 1);
@@ -593,31 +594,35 @@
 +      send_read(address(2, i % 8, 1), 8'h9b, 4);
 +    ring_wait(20);
 +    expect_marks("before the core reset", 14, 6, 9, 10);
-+    commands.push_back(marks_read());
-+    while (commands.size() < 32)
++    for (int i = 0; i < 6; i++)
++      commands.push_back(marks_read());
++    while (commands.size() < 37)
 +      commands.push_back(ring_filler());
 +    commands.push_back(marks_read());
 +
-+    // reset in mid-traffic
++    // reset in mid-traffic, low from just before the first read to just
++    // before the sixth, which is sampled at the first edge after the release
 +    check_pinned("core reset", 14, 6, 9, 10);
 +    if (req_queue.size() == 0)
 +      fail("core reset: the stream of hits ended before the reset");
-+    @(posedge clk_core);
-+    #(core_period * 0.4);
-+    rst_core_n = 1'b0;
-+    hold_core_reset(6);
-+    req_queue.delete();
 +    ring_busy = 1'b1;
 +    @(posedge clk_ring);
 +    #0.01;
 +    start_sequence(commands);
 +    @(posedge clk_ring);
++    #2.0;
++    rst_core_n = 1'b0;
++    repeat (5)
++      @(posedge clk_ring);
 +    #3.0;
 +    rst_core_n = 1'b1;
++    req_queue.delete();
 +    finish_sequence();
 +    ring_busy = 1'b0;
-+    expect_sequence("first ring cycle after the core reset", 0, marks_word(14, 6, 9, 10));
-+    expect_sequence("32 ring cycles after the core reset", 32, marks_word(0, 0, 0, 0));
++    for (int i = 0; i < 5; i++)
++      expect_sequence($sformatf("read %0d while rst_core_n is low", i), i, marks_word(14, 6, 9, 10));
++    expect_sequence("first ring cycle after the core reset", 5, marks_word(14, 6, 9, 10));
++    expect_sequence("32 ring cycles after the core reset", 37, marks_word(0, 0, 0, 0));
 +
 +    // the held misses were dropped with the demand
 +    wait_core_ready("core reset");
@@ -708,7 +713,7 @@
    task automatic set_knobs(string name);
      pool_size = 16;
      credit_delay_max = 2;
-@@ -2342,6 +2851,7 @@
+@@ -2342,6 +2856,7 @@
      sticky_expected = 1'b0;
      counters_monotonic = 1'b0;
      credit_freeze = 1'b0;
@@ -716,7 +721,7 @@
      xbar_own_reset = 1'b0;
      xbar_rst_n = 1'b1;
      case (name)
-@@ -2398,11 +2908,22 @@
+@@ -2398,11 +2913,22 @@
      @(posedge clk_core);
      #(core_period * 0.4);
      reset_both($sformatf("reset before %s", name));
@@ -739,7 +744,7 @@
    // main sequence
    initial begin
      int eager;
-@@ -2427,6 +2948,8 @@
+@@ -2427,6 +2953,8 @@
      background_index = 0;
      for (int i = 0; i < 5; i++)
        counter_last[i] = '0;
@@ -748,7 +753,7 @@
  
      xbar_credits = 0;
      slice_resp_credits = 0;
-@@ -2473,6 +2996,7 @@
+@@ -2473,6 +3001,7 @@
      ring_queue.delete();
      ring_returns.delete();
      ring_return_cycles.delete();
@@ -756,7 +761,7 @@
      sent_history.delete();
      answered_history.delete();
      sent_history.push_back(0);
-@@ -2536,6 +3060,13 @@
+@@ -2536,6 +3065,13 @@
        "interleave": test_interleave();
        "in_order": test_in_order();
        "clear": test_clear();

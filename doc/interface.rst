@@ -451,7 +451,8 @@ unchanged apart from the node count.
    * - 0
      - control
      - [0] counter enable, [1] counter clear (writing 1 sets the three
-       counters to 0 once, reads as 0), [2] in-order issue, [15:8]
+       counters, and from revision B0 the marks, to 0 once, reads as 0),
+       [2] in-order issue, [15:8]
        allocation way mask (0 allows every way)
      - 0x0000_0001
      - read and write
@@ -540,9 +541,10 @@ cycles after the clear packet returns marks from after the clear. A read in
 between may return either.
 
 A core reset alone sets the demands and marks to 0, since every request in
-flight is dropped. Until the first copy after the release, which comes within
-16 ring cycles, a ring read of register 5 returns the marks of the last copy
-made before the reset. A read that leaves the node 32 or more ring cycles
+flight is dropped. Until the first copy after the release, a ring read of
+register 5 returns the marks of the last copy made before the reset. After
+the release of either reset, the node takes that first copy at the third
+rising edge of ``clk_ring`` at the earliest and within 16 ring cycles. A read that leaves the node 32 or more ring cycles
 after ``rst_core_n`` rises returns marks recorded after the release. A ring
 reset alone leaves the demands and marks in the core as they are, and they
 go on following the traffic with counter enable at its reset value of 1.
@@ -574,7 +576,8 @@ for at least 3 ``clk_ring`` cycles and ``rst_ring_n`` for at least 3
 of the copy loops is reset too.
 
 A core reset alone drops every request in flight without a response. The
-counters and the sticky fill-id error bit restart from zero, and init done
+counters, the marks of revision B0 and the sticky fill-id error bit restart
+from zero, and init done
 reads 0 until the tag sweep has finished. The sweep takes 64 cycles and a few
 more. The ring keeps the control register and copies it to the core within 16
 ring cycles after the release. The slice returns its 8 request credits only
@@ -585,9 +588,9 @@ no copy is made, and the credits wait until the ring leaves reset.
 A ring reset alone returns the control register to 0x0000_0001 and drops the
 packet in the node. The core copy of the control register takes that default
 within four ``clk_core`` cycles after ``rst_ring_n`` falls. The
-core's requests, counter values and status are kept. Ring reads of status
-and counters return 0 until the first copy after the release, which comes
-within 16 ring cycles.
+core's requests, counter values, marks and status are kept. Ring reads of
+status, counters and marks return 0 until the first copy after the release,
+which comes within 16 ring cycles.
 
 In ``test_mode`` the reset pins pass around the synchronizers.
 

@@ -25,7 +25,9 @@ not the RTL.
 
 B-1 to B-5 come from a review of revision B0, the queue demand marks, worked
 through against the released specification and RTL before the change was
-written. B-5 is a risk that the review could not confirm.
+written. B-5 is a risk that the review could not confirm. B-6 to B-9 were
+found while the B0 ECO was built, each shown by an ECO or sign-off run before
+its fix.
 
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
@@ -329,3 +331,35 @@ whose results are listed in Protocol models.
      - Demand is taken from FIFO entry and entry completion, so the valid
        bits get no new load.
      - B0 ECO path classes against A0's (``make b0-path-classes``)
+   * - B-6
+     - The copied cones took the ring input ports straight from their pins,
+       beside A0's input buffers, so sign-off's port buffer check failed on 22
+       ports at 800 MHz and 31 in the grade (b0-so-1, b0-1g-so-1).
+     - serious
+     - A new gate takes the output of the port's input buffer, as A0's logic
+       does.
+     - b0-4, b0-1g-3, B0 sign-off (electrical)
+   * - B-7
+     - The cones were traced back to registers and pins only, so they copied
+       the reset bypass cells that ``l2s_reset_sync`` instantiates and tapped
+       ``rst_core_n``, ``rst_ring_n`` and ``test_mode``, giving the new flops
+       a second synchronized reset net.
+     - minor
+     - The cones stop at cells that the RTL names, so the new flops share the
+       start's reset nets.
+     - b0-2 onward (``b0_cones``: 397 to 389 gates)
+   * - B-8
+     - The routed repair also buffered the tie nets of register files that
+       B0 does not touch, 85 cells at 800 MHz (b0-1).
+     - minor
+     - The start's nets that no edit touched are held out of the repair.
+     - b0-2 onward (600 to 497 cells added)
+   * - B-9
+     - With the start's nets held, all 20 new snapshot flops went to one leaf
+       of the snapshot gate's tree, which came 28 ps later, and start scan
+       paths into that leaf kept 5.1 ps of hold at FF (b0-2).
+     - minor
+     - A leaf takes at most a fifth more sinks, four at least, and the data
+       and scan inputs of start flops on leaves with new sinks are left to
+       the repair.
+     - b0-3 onward (12.6 ps at FF)

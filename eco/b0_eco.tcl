@@ -238,6 +238,51 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# clock group of a flop: the clock port or clock gate behind its clock pin, through the tree's buffers
+proc clock_group {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return "gate [$driver getName]" }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# leaf clock nets of each group, with the flops on them
+set leaves [dict create]
+set flop_groups [dict create]
+set leaf_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $added [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_groups [$net getName]]} { dict set leaf_groups [$net getName] [clock_group $net] }
+    set group [dict get $leaf_groups [$net getName]]
+    dict set flop_groups [$inst getName] $group
+    dict lappend leaves $group [list $inst $net]
+}
+
+# A new flop behind a clock gate goes next to that gate's own flops, which sit together near the gate's
+# leaf buffers, because its clock wire would otherwise cross the block and break the clock slew limit.
+set gate_centres [dict create]
+dict for {group entries} $leaves {
+    if {![string match "gate *" $group]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign [centre [lindex $entry 0]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    dict set gate_centres $group [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
 set known [dict create]
 set neighbours [dict create]
 foreach name [dict keys $added] {
@@ -254,6 +299,10 @@ foreach name [dict keys $added] {
             set box [$bterm getBBox]
             lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
+    }
+    if {[dict exists $register_clocks $name] && [dict exists $gate_centres [dict get $register_clocks $name]]} {
+        set point [dict get $gate_centres [dict get $register_clocks $name]]
+        for {set copy [expr {4 * max(1, [llength $others])}]} {$copy > 0} {incr copy -1} { lappend others $point }
     }
     dict set neighbours $name $others
 }
@@ -315,36 +364,6 @@ foreach name [dict keys $added] {
     set distance [expr {max($distance, abs($cx - $x) + abs($cy - $y))}]
 }
 puts [format "b0 cells placed %d, largest move from the first place %.1f um" [dict size $added] [expr {$distance / [$block getDbUnitsPerMicron]}]]
-
-# clock group of a flop: the clock port or clock gate behind its clock pin, through the tree's buffers
-proc clock_group {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} { return "gate [$driver getName]" }
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-# leaf clock nets of each group, with the flops on them
-set leaves [dict create]
-set flop_groups [dict create]
-set leaf_groups [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $added [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $leaf_groups [$net getName]]} { dict set leaf_groups [$net getName] [clock_group $net] }
-    set group [dict get $leaf_groups [$net getName]]
-    dict set flop_groups [$inst getName] $group
-    dict lappend leaves $group [list $inst $net]
-}
 
 # new flops on the leaf clock net and the scan enable net of the nearest flop of their group
 # A leaf net takes at most a fifth more sinks (four at least), because a bunch of new sinks on one leaf

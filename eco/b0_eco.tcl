@@ -268,19 +268,27 @@ foreach inst [$block getInsts] {
     dict lappend leaves $group [list $inst $net]
 }
 
-# A new flop behind a clock gate goes next to that gate's own flops, which sit together near the gate's
-# leaf buffers, because its clock wire would otherwise cross the block and break the clock slew limit.
-set gate_centres [dict create]
+# A new flop goes to its unit, the centre of the start flops of the same top-level instance and clock group
+# (the demand counters beside the input FIFO, the marks in the counters unit, the snapshot bits with the
+# snapshot's own flops, the shadow bits in the ring node), and only the gates between them follow their
+# neighbours. A flop pulled towards its far fan-out stretched its own cone (b0-1g-4) and took its gated clock
+# across the block (b0-so-1).
+set unit_sums [dict create]
 dict for {group entries} $leaves {
-    if {![string match "gate *" $group]} continue
-    set sum_x 0
-    set sum_y 0
     foreach entry $entries {
-        lassign [centre [lindex $entry 0]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set flop [lindex $entry 0]
+        set key [list [lindex [split [$flop getName] .] 0] $group]
+        lassign [centre $flop] x y
+        if {[dict exists $unit_sums $key]} { lassign [dict get $unit_sums $key] sum_x sum_y count } else { lassign {0 0 0} sum_x sum_y count }
+        dict set unit_sums $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
     }
-    dict set gate_centres $group [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+set anchored [dict create]
+foreach name [dict keys $register_clocks] {
+    set key [list [lindex [split $name .] 0] [dict get $register_clocks $name]]
+    if {![dict exists $unit_sums $key]} { error "b0 eco: no start flop of unit $key for $name" }
+    lassign [dict get $unit_sums $key] sum_x sum_y count
+    dict set anchored $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 set known [dict create]
@@ -300,18 +308,16 @@ foreach name [dict keys $added] {
             lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
-    if {[dict exists $register_clocks $name] && [dict exists $gate_centres [dict get $register_clocks $name]]} {
-        set point [dict get $gate_centres [dict get $register_clocks $name]]
-        for {set copy [expr {4 * max(1, [llength $others])}]} {$copy > 0} {incr copy -1} { lappend others $point }
-    }
     dict set neighbours $name $others
 }
 foreach {name state} $start {
     if {[dict exists $removed $name]} continue
     dict set known $name [centre [$block findInst $name]]
 }
+dict for {name point} $anchored { dict set known $name $point }
 for {set round 0} {$round < 30} {incr round} {
     foreach name [dict keys $added] {
+        if {[dict exists $anchored $name]} continue
         set sum_x 0
         set sum_y 0
         set count 0

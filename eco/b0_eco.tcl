@@ -456,6 +456,43 @@ foreach name [lsort [dict keys $register_clocks]] {
 }
 puts "b0 flops stitched [dict size $register_clocks]"
 
+# repair at the ECO's placement, as the layout's own placement stage repairs, on the change alone
+# Start cells and the start's untouched nets are held, so only new cells are sized and only new or touched
+# nets are buffered; the new cells then go to legal sites with every start cell locked.
+estimate_parasitics -placement
+set held {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net isDoNotTouch] || ![dict exists $start_wires $name] || [dict exists $touched $name]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+source $::env(DESIGN_REPAIR_TCL)
+repair_timing -setup
+foreach net $held { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} { lappend new_cells [$inst getName] }
+}
+foreach name $new_cells {
+    if {![dict exists $added $name]} {
+        dict set added $name 1
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+}
+place_only $new_cells
+puts "b0 cells after the placement repair [llength $new_cells]"
+
 # timing at the ECO's placement, and its database for the path classes
 estimate_parasitics -placement
 report_stage b0_placed

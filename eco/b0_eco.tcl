@@ -499,8 +499,11 @@ report_stage b0_placed
 write_db $build_dir/placed.odb
 
 # routing of every net that the edits touched
+# a net that the repair removed is gone from the database
 foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "b0 nets opened for routing [dict size $touched]"

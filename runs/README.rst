@@ -7,72 +7,91 @@ negative setup slack. Overflow counts gcell edges short of real tracks after glo
 router's markers. Cells are placed cells without fill, decap and taps. The core is 339.66 x 212.22 um in every
 run up to signoff-3 (72,083 um2), and 340.04 x 212.49 um (72,255 um2) from route-7, whose RTL is larger.
 
-=========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
-run        commit   stage reached   clk_core setup  TNS     hold SS / FF   overflow  DRC  cells   utilization
-=========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
-place-1    cd815d6  placement       +231            -3,866  not timed                     44,086  52.8%
-route-1    763d8d6  GDS             +73.8           -3,866  +39.1 / +13.2  0         4    53,410
-route-2    d8fe6a5  GDS             +103.7          -3,866  +28.4 / +11.8  0         4    50,419
-route-3    d6094f6  GDS             +98.2           -3,866  +30.2 / +10.2  0         4    49,599
-route-4    40fea36  GDS             +94.4           0       +31.6 / +10.1  0         4    49,303
-route-5    c28bb96  GDS             +97.9           0       +32.3 / +10.1  0         0    49,329
-trunk-1    a418b82  GDS             +93.7           0       +34.6 / +10.6  0         0    52,281
-signoff-1  49a4a71  whole sign-off  +101            0       +29.8 / +7.6             0    49,329  53.3%
-route-6    b65ffa4  GDS             +74.7           0       +25.2 / +10.1  0         0    48,167  53.2%
-signoff-2  b65ffa4  whole sign-off  +69.6           0       +23.1 / +7.5             0    48,167  53.2%
-power-ss   b5ee6b2  power and IR                                                          48,167
-signoff-3  7940770  make signoff    +69.6           0       +23.1 / +7.5             0    48,167  53.2%
-route-7    f77b7b9  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
-signoff-4  d37816a  whole sign-off  +94.0           0       +31.1 / +9.0             0    50,447  53.4%
-route-8    dbebd64  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
-route-9    f191b93  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
-signoff-5  c2d5782  make signoff    +94.0           0       +31.1 / +9.0             0    50,447  53.4%
-eco-1      8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
-eco-so-1   8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
-eco-so-2   c2d5782  make eco-sign.  +84.4           0       +33.7 / +9.1             0    50,447  53.4%
-outline-1  2c28af8  goals only                                                            50,447
-outline-2  2c28af8  goals, bench                                                          50,447
-cells-1    trial    GDS             +113.6          0       +32.9 / +10.1  0         0    52,576
-cells-1-p  trial    power, slack    +114.5          0       FF +8.1                       52,576
-hold-1     trial    GDS             +88.8           0       +31.8 / +10.4  0         0    47,546
-hold-2     trial    GDS             +100.7          0       +30.4 / +10.5  0         0    47,666
-fp-1..4    trial    global route    see record
-route-10   4054871  GDS             +100.1          0       +36.5 / +13.1  0         0    51,126
-depth7-1   trial    GDS             +128.1          0       +19.7 / +13.1  0         0    47,995
-route-11   12e418a  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
-signoff-6  12e418a  whole sign-off  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
-eco-2      trial    late-kit ECO    +49.9           0       +33.0 / +10.3            0    59,662
-eco-trial  trial    ECO, partial    +76.0           0       +33.5 / +9.3             0    59,662
-eco-3      e8976cc  late-kit ECO    +5.3            0       +36.7 / +13.0            0    57,909
-eco-so-3   e8976cc  ECO sign-off    +32.8           0       +36.4 / +12.4            0    57,909  54.1%
-release-0  6b760cd  stopped
-release-1  5353872  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
-release-1  5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
-hb-1       trial    GDS             +75.7           0       +34.4 / +13.1  0         0    50,796
-route-12   f7b3c05  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
-route-13   38be394  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
-route-14   3097eb1  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
-eco-4      3097eb1  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
-corr-1     3097eb1  ECO, slack      +32.8           0       +36.4 / +12.4                 57,909
-corr-2     3097eb1  layout, slack   +105.1          0       +36.3 / +10.0                 51,144
-route-15   5007cc8  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
-eco-5      5007cc8  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
-1g-1       0055e25  GDS, 1 GHz      +29.4           0       +30.0 / +13.0  0         0    49,913  53.4%
-1g-so-1    0055e25  whole sign-off  +32.1           0       +29.5 / +10.7            0    49,913  53.4%
-1g-2       5007cc8  GDS, 1 GHz      +31.4           0       +29.5 / +11.3  0         0    49,913  53.4%
-grid-1     0055e25  power and IR                                                          49,913
-grid-2     b572e61  power and IR                                                          49,672
-route-16   dbd1950  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
-1g-3       dbd1950  GDS, 1 GHz      +30.4           0       +10.6 / +8.4   0         0    49,672  53.4%
-1g-4       trial    GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
-1g-5       trial    GDS, 1 GHz      -1.6            -1.6    +38.1 / +13.5  0         0    50,039  53.5%
-1g-6       710ad70  GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
-route-17   710ad70  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
-1g-so-2    710ad70  whole sign-off  +30.3           0       +31.3 / +9.3             0    49,693  53.4%
-release-2  3582b4f  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
-release-2  3582b4f  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
-release-2  3582b4f  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
-=========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
+==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
+run         commit   stage reached   clk_core setup  TNS     hold SS / FF   overflow  DRC  cells   utilization
+==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
+place-1     cd815d6  placement       +231            -3,866  not timed                     44,086  52.8%
+route-1     763d8d6  GDS             +73.8           -3,866  +39.1 / +13.2  0         4    53,410
+route-2     d8fe6a5  GDS             +103.7          -3,866  +28.4 / +11.8  0         4    50,419
+route-3     d6094f6  GDS             +98.2           -3,866  +30.2 / +10.2  0         4    49,599
+route-4     40fea36  GDS             +94.4           0       +31.6 / +10.1  0         4    49,303
+route-5     c28bb96  GDS             +97.9           0       +32.3 / +10.1  0         0    49,329
+trunk-1     a418b82  GDS             +93.7           0       +34.6 / +10.6  0         0    52,281
+signoff-1   49a4a71  whole sign-off  +101            0       +29.8 / +7.6             0    49,329  53.3%
+route-6     b65ffa4  GDS             +74.7           0       +25.2 / +10.1  0         0    48,167  53.2%
+signoff-2   b65ffa4  whole sign-off  +69.6           0       +23.1 / +7.5             0    48,167  53.2%
+power-ss    b5ee6b2  power and IR                                                          48,167
+signoff-3   7940770  make signoff    +69.6           0       +23.1 / +7.5             0    48,167  53.2%
+route-7     f77b7b9  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
+signoff-4   d37816a  whole sign-off  +94.0           0       +31.1 / +9.0             0    50,447  53.4%
+route-8     dbebd64  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
+route-9     f191b93  GDS             +102.5          0       +31.4 / +10.2  0         0    50,447
+signoff-5   c2d5782  make signoff    +94.0           0       +31.1 / +9.0             0    50,447  53.4%
+eco-1       8643bdd  late-kit ECO    +93.4           0       +34.2 / +10.3            0    50,447
+eco-so-1    8643bdd  ECO sign-off    +84.4           0       +33.7 / +9.1             0    50,447  53.4%
+eco-so-2    c2d5782  make eco-sign.  +84.4           0       +33.7 / +9.1             0    50,447  53.4%
+outline-1   2c28af8  goals only                                                            50,447
+outline-2   2c28af8  goals, bench                                                          50,447
+cells-1     trial    GDS             +113.6          0       +32.9 / +10.1  0         0    52,576
+cells-1-p   trial    power, slack    +114.5          0       FF +8.1                       52,576
+hold-1      trial    GDS             +88.8           0       +31.8 / +10.4  0         0    47,546
+hold-2      trial    GDS             +100.7          0       +30.4 / +10.5  0         0    47,666
+fp-1..4     trial    global route    see record
+route-10    4054871  GDS             +100.1          0       +36.5 / +13.1  0         0    51,126
+depth7-1    trial    GDS             +128.1          0       +19.7 / +13.1  0         0    47,995
+route-11    12e418a  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+signoff-6   12e418a  whole sign-off  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+eco-2       trial    late-kit ECO    +49.9           0       +33.0 / +10.3            0    59,662
+eco-trial   trial    ECO, partial    +76.0           0       +33.5 / +9.3             0    59,662
+eco-3       e8976cc  late-kit ECO    +5.3            0       +36.7 / +13.0            0    57,909
+eco-so-3    e8976cc  ECO sign-off    +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+release-0   6b760cd  stopped
+release-1   5353872  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+release-1   5353872  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+hb-1        trial    GDS             +75.7           0       +34.4 / +13.1  0         0    50,796
+route-12    f7b3c05  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+route-13    38be394  GDS             +98.5           0       +36.5 / +13.0  0         0    51,144
+route-14    3097eb1  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+eco-4       3097eb1  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
+corr-1      3097eb1  ECO, slack      +32.8           0       +36.4 / +12.4                 57,909
+corr-2      3097eb1  layout, slack   +105.1          0       +36.3 / +10.0                 51,144
+route-15    5007cc8  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+eco-5       5007cc8  late-kit ECO    +32.8           0       +36.4 / +12.4            0    57,909
+1g-1        0055e25  GDS, 1 GHz      +29.4           0       +30.0 / +13.0  0         0    49,913  53.4%
+1g-so-1     0055e25  whole sign-off  +32.1           0       +29.5 / +10.7            0    49,913  53.4%
+1g-2        5007cc8  GDS, 1 GHz      +31.4           0       +29.5 / +11.3  0         0    49,913  53.4%
+grid-1      0055e25  power and IR                                                          49,913
+grid-2      b572e61  power and IR                                                          49,672
+route-16    dbd1950  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+1g-3        dbd1950  GDS, 1 GHz      +30.4           0       +10.6 / +8.4   0         0    49,672  53.4%
+1g-4        trial    GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
+1g-5        trial    GDS, 1 GHz      -1.6            -1.6    +38.1 / +13.5  0         0    50,039  53.5%
+1g-6        710ad70  GDS, 1 GHz      +30.4           0       +31.3 / +9.3   0         0    49,693  53.4%
+route-17    710ad70  GDS             +104.2          0       +36.3 / +10.7  0         0    51,144
+1g-so-2     710ad70  whole sign-off  +30.3           0       +31.3 / +9.3             0    49,693  53.4%
+release-2   3582b4f  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+release-2   3582b4f  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+release-2   3582b4f  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
+b0-1        3a65975  B0 ECO, eco-3   +32.3           0       - / +12.5                0    58,408
+b0-1g-1     50b8058  B0 ECO, 1g-6    +29.5           0       - / +9.1                 0    50,198
+b0-2a       dac0d3a  B0 ECO, eco-3   +32.1           0       +33.6 / +12.6            0    58,400
+b0-2        trial    B0 ECO, eco-3   +32.1           0       +12.3 / +5.1             0    58,305
+b0-3        aa31a95  B0 ECO, eco-3   +32.1           0       +33.1 / +12.6            0    58,306
+b0-1g-2     aa31a95  B0 ECO, 1g-6    +29.5           0       +31.1 / +9.0             0    50,116
+b0-so-1     0032b5f  B0 sign-off     see record                                            58,306
+b0-1g-so-1 0032b5f  B0 sign-off     see record                                            50,116
+b0-4        feaade8  B0 ECO, eco-3   +32.2           0       +33.0 / +12.5            0    58,305
+b0-1g-3     feaade8  B0 ECO, 1g-6    +29.5           0       +31.1 / +9.1             0    50,107
+b0-5        65e2cd8  B0 ECO, eco-3   +32.9           0       +31.2 / +12.6            0    58,308
+b0-1g-4     65e2cd8  B0 ECO, 1g-6    +29.5           0       +31.1 / +9.1             0    50,105
+b0-6        2918899  B0 ECO, eco-3   +32.8           0       +36.1 / +12.4            0    58,367
+b0-1g-5     2918899  B0 ECO, 1g-6    +29.5           0       +30.8 / +9.1             0    50,164
+b0-1g-x     9dbe39b  stopped
+b0-7        2191af3  B0 ECO, eco-3   +32.8           0       +35.2 / +11.4            0    58,416
+b0-1g-6     2191af3  B0 ECO, 1g-6    +29.5           0       +30.8 / +9.0             0    50,201
+b0-so-2     2191af3  B0 sign-off     +32.8           0       +35.1 / +11.4            0    58,416  54.2%
+b0-1g-so-2  2191af3  B0 sign-off     +28.5           0       +30.3 / +9.4             0    50,201  53.5%
+==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
 in `First routed layouts`_). Route-1 to route-4 are recorded in the first routed layouts. Route-5 adds the
@@ -96,6 +115,11 @@ DEF and netlist have the same MD5 sums (14b7784a for the DEF), so signoff-4 hold
 Signoff-5 is ``make signoff`` in a fresh clone of commit c2d5782 with an empty home folder: the layout
 rebuilt from synthesis byte for byte (the same MD5 sum), the whole sign-off and the project's own checks. It
 gave SIGNOFF PASS, 29 passed, with all 17 recorded figures matched, and every own check passed.
+
+B0-1 to b0-7 and b0-1g-1 to b0-1g-6 are ``make b0-eco`` and ``make b0-eco-1g``, revision B0's functional ECO
+on eco-3 and 1g-6, and b0-so-1, b0-1g-so-1, b0-so-2 and b0-1g-so-2 their sign-offs (`Revision B0`_). Their
+slacks are the ECO's own final figures on OpenROAD's extraction of the DEF, and the sign-off runs' are
+sign-off's. B0-so-2 and b0-1g-so-2 ran with ``--record`` and gave SIGNOFF PASS, 29 passed each.
 
 Eco-1 is ``make eco`` on route-7 with the late kit, and eco-so-1 is the ECO's
 sign-off on the late kit. Both are recorded in `Late kit and ECO`_. Eco-1 changed no instance, and eco-so-1
@@ -155,6 +179,8 @@ Records
 - The 1 GHz grade (grade_1g.rst): the trial netlist, path classes and their budgets, flavours, floorplan, hold
   cells by class, the port reference register and the grade's sign-off.
 - Power grid of the 1 GHz grade (grid_1g.rst): where the drop was and the register files' own M7 straps.
+- Revision B0 (b0.rst): the bench run on A0's RTL that justified the RTL patch, the B0 bench, mutants and
+  coverage, the ECO's runs on eco-3 and 1g-6 with their causes and fixes, the path classes and both sign-offs.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
@@ -166,3 +192,4 @@ Records
 .. _The 1 GHz grade: grade_1g.rst
 .. _Power grid of the 1 GHz grade: grid_1g.rst
 .. _Releases: release.rst
+.. _Revision B0: b0.rst

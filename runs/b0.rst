@@ -1,0 +1,146 @@
+Revision B0
+===========
+
+Revision B0 adds ring register 5, the queue demand marks, and is carried into both released layouts by a
+functional ECO (Fennec-L2S specification, section Revision B0). These runs wrote the bench and the RTL patch,
+built the ECO with ``eco/b0_eco.tcl`` on eco-3 (``make b0-eco``) and on 1g-6 (``make b0-eco-1g``), and signed off
+both B0 levels. ECO figures are the ECO's own final figures, taken on OpenROAD's extraction of the written DEF
+with the late kit's rules, at SS for setup and FF for hold.
+
+The bench and the RTL change
+----------------------------
+
+The released bench run on the B0 RTL (b0-a0bench, ``signoff run signoff/fennec_l2s_b0.toml --only design,bench``
+with the empty testbench patch) failed its ring run, as B-1 expects::
+
+    FAIL  bench        14 of 15 items passed
+            fail run/test=ring: BENCH FAIL (2 errors), after: ERROR 1065.920 ns core cycle 853 ring cycle 107:
+            ring output valid 1 write 0 node 31 addr 05 data 00000100, expected valid 1 write 0 node 31 addr 05
+            data 00000000
+
+Eight misses to bank 1 had left a mark of 8 in bits [9:5]. The B0 bench, written from the specification's
+Register ring section as ``eco/b0/tb.patch``, was then run on A0's RTL with the simulator (each run alone, 1,250
+ps) and failed every new sequence, which is the reason for the RTL change. The ten other A0 runs passed.
+
+==================  ======  ===========================================================================
+run                 errors  first failing line
+==================  ======  ===========================================================================
+marks_burst         8       bank 0: 16 misses with fills held: register 5 reads 00000000, expected 00000010
+marks_short         12      bank 0: eight hits in eight cycles, register 5 reads 00000000, expected 4 to 8
+marks_clear         16      1 ring cycle after the clear: reads 00000000, expected 00002570
+marks_enable        2       counting on with 11 misses held: reads 00000000, expected 00058000
+marks_core_reset    9       read while rst_core_n is low: reads 00000000, expected 000524ce
+marks_ring_reset    4       32 ring cycles after the ring reset: reads 00000000, expected 0003340a
+ring                19      eight misses to bank 1: reads 00000000, expected 00000100
+==================  ======  ===========================================================================
+
+On the B0 RTL all twelve runs pass (the eleven of A0 and ``+test=marks``, which runs the six sequences), in
+3.3 s of simulation. The held bursts read 16, 13, 10 and 15 in banks 0 to 3, which is 8 queue entries plus the
+bank's requests in the input FIFO. Mutants on B0 caught 27 of 30 over all modules and 19 of 20 in control, with
+the survivors of A0 (runs/bench_mutants.rst), and coverage reached 657 of 657 lines and 216 of 216 branches
+(A0: 636 and 208). The default draw put few mutants in the B0 logic, so four more draws (seeds 2 to 5) were
+run: each met the bars, and every mutant that they drew in the B0 logic was caught. One mutant of A0 logic from
+seed 5, ``u_ring_node.u_core_reset_level.stage2`` stuck at 1, survives: no input was found that shows it at the
+ports, and it may be equivalent there, since the snapshot that the unreset loop half takes during a core reset
+holds the same values as the last copy.
+
+The reference model gained the ring registers with a revision switch (A0 reads register 5 as 0) and the
+demand marks in its throughput model, with seven new tests. All 21 model tests pass.
+
+The ECO
+-------
+
+b0-1 and b0-1g-1 were the first full runs. Both met timing, but the copied cones were traced back to registers
+and pins only, so they held their own copy of the reset bypass cells and tapped the reset pins (B-7), and the
+routed repair buffered the tie nets of register files that B0 does not touch, 85 cells at 800 MHz (B-8). The
+cones now stop at cells that the RTL names (b0-2a, 397 to 389 gates), and the start's untouched nets are held
+out of the repair (b0-2).
+
+b0-2 showed what holding the nets cost: all 20 new snapshot flops had gone to the nearest leaf of the snapshot
+gate's tree, that leaf came 28 ps later, and start scan paths into it kept 5.1 ps of hold at FF with no repair
+allowed on their nets (B-9)::
+
+    Startpoint: u_counters.snap_data[14]$_DFF_P_
+    Endpoint: u_counters.snap_data[77]$_DFF_P_
+      166.3  clock network delay (propagated)     (launch 138.1)
+        5.1   slack (MET)
+
+A leaf now takes at most a fifth more sinks, four at least, and the data and scan inputs of start flops on a
+leaf with new sinks are left to the repair (b0-3, hold 12.6 ps). The first sign-off of b0-3 and b0-1g-2
+(b0-so-1, b0-1g-so-1) then failed three checks besides the missing record rows::
+
+    FAIL  frozen       fail clock_tree: 80 changes: u_counters.mark[0]$_SDFFE_PP0P_ (added) ...
+    FAIL  electrical   fail port_buffers: 22 ports meet logic with no buffer or pad between: ring_in_addr[0] ...
+    FAIL  clocks       fail slew/func/TT: 75.131 ps (at most 60), u_counters.snap_data[106]$_DFF_P_/CLK
+
+The frozen check needs the new flops and the removed gates by name, which ``eco/b0_frozen.py`` now writes from
+the ECO's change list into ``signoff/fennec_l2s_b0.frozen.toml`` and ``fennec_l2s_1g_b0.frozen.toml`` (``make
+b0-frozen``), and which the own checks hold to the ECO. The new gates had taken the ring ports straight from
+their pins, beside A0's input buffers (B-6); they now take the buffer's output (b0-4). The snapshot bits had been
+placed between the marks and the ring node, about 100 um from their gate's leaf buffers at the west edge
+(b0-5 placed them by their gate's flops). Placing each flop by its neighbours still stretched cones towards far
+fan-outs: in b0-1g-4 the demand counters read -93.7 ps at placement. Each new flop now goes to its unit, the
+centre of the start flops of the same top-level instance and clock group (demand counters by the input FIFO,
+marks by the counters, snapshot bits by the snapshot, shadow bits by the ring node's flops), the gates between
+follow their neighbours, and the new cells and nets are repaired at placement, as the layout's own placement
+stage does, with start cells and untouched nets held (b0-7, b0-1g-6).
+
+============  =======  ===========  ========  ===========  ============  =================  ===============
+run           commit   start        added     removed      nets          setup SS (ps)      hold SS / FF
+                                                           rerouted                         (ps)
+============  =======  ===========  ========  ===========  ============  =================  ===============
+b0-1          3a65975  eco-3        600       101          1,068         +32.3              not kept / +12.5
+b0-1g-1       50b8058  1g-6         609       104          1,031         +29.5              not kept / +9.1
+b0-2a         dac0d3a  eco-3        592       101          not kept      +32.1              +33.6 / +12.6
+b0-2          trial    eco-3        497       101          867           +32.1              +12.3 / +5.1
+b0-3          aa31a95  eco-3        498       101          888           +32.1              +33.1 / +12.6
+b0-1g-2       aa31a95  1g-6         527       104          1,027         +29.5              +31.1 / +9.0
+b0-4          feaade8  eco-3        488       92           888           +32.2              +33.0 / +12.5
+b0-1g-3       feaade8  1g-6         509       95           992           +29.5              +31.1 / +9.1
+b0-5          65e2cd8  eco-3        491       92           757           +32.9              +31.2 / +12.6
+b0-1g-4       65e2cd8  1g-6         507       95           735           +29.5              +31.1 / +9.1
+b0-6          2918899  eco-3        550       92           894           +32.8              +36.1 / +12.4
+b0-1g-5       2918899  1g-6         566       95           1,049         +29.5              +30.8 / +9.1
+b0-1g-x       9dbe39b  1g-6         stopped before routing: a net that the placement repair removed
+b0-7          2191af3  eco-3        599       92           933           +32.8              +35.2 / +11.4
+b0-1g-6       2191af3  1g-6         603       95           1,034         +29.5              +30.8 / +9.0
+============  =======  ===========  ========  ===========  ============  =================  ===============
+
+No start cell moved or changed size in any run, and none of the routed runs left a router marker, an open net
+or an antenna violation. b0-6 and b0-1g-5 placed the flops by unit without the placement repair, and their
+cones' long unbuffered wires read -449 and -967 ps (demand counters, marks) at placement, -319 and -790 ps in
+the grade, though both met timing once routed and repaired. b0-1g-x stopped when a net that the new placement
+repair had removed was opened for routing; the script now skips such nets.
+
+Path classes
+------------
+
+``make b0-path-classes`` and ``b0-path-classes-1g`` time each class at the ECO's placement (placement parasitics,
+ideal clocks, after the placement repair) and on the final layout, and A0's start by the same script. The final
+figures are taken on OpenROAD's extraction of the final DEF, as sign-off extracts it (Correlation with
+sign-off). Every new class keeps more than its +10 ps at placement, and the three classes that bind A0 lose at
+most 2.6 ps against the 5 ps allowed.
+
+==========================  =========  =========  =========  =========  =========  =========
+class (ps)                  eco-3      b0-7       b0-7       1g-6       b0-1g-6    b0-1g-6
+                            final      placement  final      final      placement  final
+==========================  =========  =========  =========  =========  =========  =========
+room flag                   +32.8      +28.0      +32.8      +105.4     +85.5      +102.8
+select loop                 +93.4      +100.8     +93.3      +92.9      +91.8      +90.5
+crossbar inputs             +99.4      +67.9      +99.6      +30.3      +45.1      +29.4
+crossbar outputs            +116.8     +128.9     +113.1     +45.8      +67.7      +44.4
+memory-side inputs          +162.5     +178.9     +162.8     +118.9     +116.2     +118.0
+memory-side outputs         +172.0     +166.1     +167.9     +85.5      +87.8      +63.9
+bank data to return buffer  +287.6     +331.2     +287.9     +169.4     +152.3     +169.9
+macros                      +119.1     +99.7      +119.1     +93.7      +55.9      +95.3
+demand counters                        +158.4     +164.0                +179.5     +73.8
+marks                                  +195.3     +344.6                +172.5     +182.5
+snapshot bits                          +767.0     +816.7                +546.5     +567.3
+shadow bits                            +1035.9    +1036.3               +770.3     +772.9
+read multiplexer                       +4086.5    +4042.6               +4331.4    +4320.5
+==========================  =========  =========  =========  =========  =========  =========
+
+The grade's memory-side outputs lost 21.6 ps (+85.5 to +63.9 ps) and the 800 MHz ones 4.1 ps. Their worst path
+starts at the core reset synchronizer, whose output net now also takes the tap buffer of the new flops' reset
+logic (B-7), and the placement repair inserted 90 slew buffers on new and touched nets in the grade. Which of
+these moved the path was not traced. The class has no B0 budget, and it keeps +63.9 ps at 400 ps outside.

@@ -8,6 +8,9 @@ oldest request whose bank is free, misses go to the GDDR6 channel controller on 
 the chip's register ring, on a clock of their own. The block is one flat level, `fennec_l2s`, with 20 SRAM
 macros and about 50,000 placed cells. A 1 GHz grade, `fennec_l2s_1g`, is built from the same RTL on the late
 kit in the same outline and pins, for chips whose 16 Gb/s GDDR6 channels need the slice at 1,000 MHz.
+Revision B0 adds ring register 5, which keeps the largest demand on each bank's queue so that a derivative's
+queue depth can be chosen from measured traffic, and is carried into both released layouts by a functional ECO:
+`fennec_l2s_b0` from eco-3 and `fennec_l2s_1g_b0` from the grade's 1g-6.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
@@ -16,6 +19,10 @@ The picture is the routed layout after the late kit's ECO (eco-3, from route-11 
 `make doc/images/fennec_l2s_1g.png`.
 
 ![routed layout of the 1 GHz grade](doc/images/fennec_l2s_1g.png)
+
+The B0 layouts (b0-7 and b0-1g-6) add about 600 cells beside the input FIFO, the counters and the ring node to
+these two layouts. Drawn by the same script at the same scale, b0-7 could not be told from eco-3, so the B0
+layouts have no picture of their own.
 
 ## Release
 
@@ -161,9 +168,9 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, and the 1 GHz grade's lock, placed-design check and early sign-off |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revision B0's bench, mutants and coverage on its patched copy |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | every level of both grades: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`; the exit status covers them all |
+| `make signoff` | every level of both grades and both revisions: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`, `make b0-signoff` and `make b0-signoff-1g`; the exit status covers them all |
 | `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
 | `make signoff-1g` | the 1 GHz grade's layout, its whole sign-off on the late kit and `make checks-1g` |
 | `make path-classes` | setup slack by path class at placement and on the final layout (`path-classes-1g` for the grade; `CLASS_SPEF` reads another extraction) |
@@ -178,6 +185,13 @@ Open:
 | `make checks` | the floorplan, cell, scan-shift and four-state checks |
 | `make checks-1g` | the 1 GHz grade's checks on its routed layout under `build/flow_1g`. Die, core, signal pins and M9 supply straps must be those of route-11, the other floorplan and scan rules still apply, SLVT stays within the specification's 25% of cells with no SLVT flop, latch or clock gate, every chain shifts, and no cell that the late kit bans is used. `make check-1g-cases` feeds each rule a bad input |
 | `make hold-classes` | the routed layout's hold cells by the endpoint they protect |
+| `make b0-sources` | revision B0's RTL and bench: copies of `rtl/` and `tb/` under `build/b0/src` with the patches of `eco/b0` applied |
+| `make b0-eco`, `make b0-eco-1g` | B0's synthesis on the late kit at each grade's period and the functional ECO of eco-3 and of 1g-6, under `build/b0_eco` and `build/b0_eco_1g` |
+| `make b0-signoff`, `make b0-signoff-1g` | each B0 level's ECO, its whole sign-off and its own checks (`make b0-own-checks`, `b0-own-checks-1g`: frozen exceptions, banned cells, outline, pins and macros against the start, scan shift, floorplan, SLVT share and the LEF against A0's) |
+| `make b0-handoff`, `make b0-handoff-1g` | the hand-off views of each B0 layout in its `handoff` folder |
+| `make b0-path-classes`, `b0-path-classes-1g` | setup slack by path class at the ECO's placement and on its final layout, with B0's own classes, and A0's start by the same script |
+| `make b0-frozen` | rewrites the frozen check's exceptions of both B0 layouts from their change lists |
+| `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,
 which installs what it uses and calls `make ci`.

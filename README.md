@@ -47,8 +47,8 @@ are judged at SS. The frozen layout is timed on the installed kit and the ECO's 
 capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have typical timing views only, so
 paths that touch a macro, the macro power and the IR drop are estimates. The 1 GHz grade is built and timed on
 the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
-specification, section 1 GHz grade). runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3 and
-1g-so-2.
+specification, section 1 GHz grade). The B0 levels are timed on the late kit with their grade's targets.
+runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-2 and b0-1g-so-2.
 
 Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
 specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
@@ -56,29 +56,29 @@ grade, 85 mW) to the macro's own Liberty power at the workload's activity, so th
 block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty views, and of the grade's
 179.5 mW 85 mW and 78.3 mW. The static IR drop is computed from the same power of each instance.
 
-| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) |
-|---|---|---|---|---|
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps |
-| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS |
-| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
-| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) |
-| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power |
-| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) |
-| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 |
-| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places |
-| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) |
-| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros |
-| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) |
-| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets | none: built on the late kit from synthesis on |
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz, b0-7 (b0-so-2) | B0 of the 1 GHz grade, b0-1g-6 (b0-1g-so-2) |
+|---|---|---|---|---| --- | --- |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +28.5 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, worst input +28.5 ps, port skew 12 ps |
+| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS | slew 39 ps at TT, latency 256 ps at SS; tree unchanged but for 80 new sinks on its leaf nets (frozen check) | slew 38 ps at TT, latency 252 ps at SS; tree unchanged but for 80 new sinks (frozen check) |
+| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) | unchanged (frozen check), 54.2% routed | unchanged (frozen check), 53.5% routed |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
+| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) |
+| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 58,416 | 50,201 |
+| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 7,915 um2 | 7,404 um2 |
+| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved |
+| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) |
+| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS |
+| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) |
+| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets | none: built on the late kit from synthesis on | 599 added, 92 removed, 0 resized, 0 moved, 933 nets rerouted (b0-7); the frozen check counts 1,046 rerouted nets | 603 added, 95 removed, 0 resized, 0 moved, 1,034 nets rerouted (b0-1g-6); the frozen check counts 1,167 |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -133,6 +133,15 @@ Closed:
   banned cells), with their bad inputs (`make check-1g-cases`); the grade's hand-off views with a LEF compare
   against the 800 MHz block's; the grade's lock, placement and early sign-off in CI; `make signoff` over both
   grades.
+- Revision B0, the queue demand marks of ring register 5 ([runs/b0.rst](runs/b0.rst)): specified in the
+  interface and the specification, reviewed (B-1 to B-5) with the later findings B-6 to B-9; the RTL and bench
+  changes as patches in `eco/b0` on copies of the released sources, which stay byte for byte; the bench's new
+  runs failed on A0's RTL and pass on B0's, mutants 27 of 30 and 19 of 20, 657 of 657 lines and 216 of 216
+  branches; the reference model with the register; one ECO script carried B0 into eco-3 and 1g-6 with every
+  start cell, macro, pin and strap in place (599 and 603 cells added, 92 and 95 removed, none moved or resized);
+  every new path class above +10 ps at the ECO's placement and the room flag, select loop and crossbar input
+  classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each)
+  with their own checks and hand-off views; B0's bench, mutants and coverage in CI.
 
 Open:
 
@@ -163,6 +172,12 @@ Open:
   in the pipeline model (the bench does it), and the clear sequence at clock periods other than 1,250 ps.
 - The SRAM timing and power views are typical only, as the kit ships them, and the hand-off Liberty views
   carry that into every corner.
+- Revision B0: one mutant of A0 logic from a fifth mutant draw (the ring node's core-reset synchronizer stuck at
+  1) survives and may be equivalent at the ports; the short-burst check reads a range (4 to 8), and marks in
+  random traffic are checked against an upper bound only; the bench is at sign-off's limit of twelve runs. The
+  grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left), not traced. The ECO's own count of
+  rerouted nets (933 and 1,034) is below the frozen check's (1,046 and 1,167), as in the late kit's ECO. The
+  leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.
 
 ## Building
 

@@ -1512,5 +1512,37 @@ the interface, and the reset-skew sequence then fails on lost credits. With
 ``+interleave_unmapped=1`` the interleave sequence forwards the chip address
 unchanged and prints how little of the slice is used, without checking.
 
+Revision B0's bench is the released bench with ``eco/b0/tb.patch``. Its ring
+run expects register 5 to read 0x100 after the eight misses to bank 1 and
+addresses 6 to 255 to read 0, every run bounds each bank's mark by the
+requests sent and not yet answered, and ``+test=marks`` runs six sequences,
+each also alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - sequence
+     - covers
+   * - ``marks_burst``
+     - misses to each bank in turn with fills held back, reading 8 plus the
+       bank's requests in the input FIFO in that bank's field and 0 in the
+       others (B-3)
+   * - ``marks_short``
+     - eight hits to one bank in eight cycles, shorter than one copy (B-4)
+   * - ``marks_clear``
+     - a clear in traffic at four phases of the copy loop, with reads 1 and 3
+       ring cycles after the clear packet (old marks) and 32 after (new)
+   * - ``marks_enable``
+     - demand while counter enable is 0 left out, a burst held across the
+       change to 1 recorded, and the bit toggled in random traffic
+   * - ``marks_core_reset``
+     - reads while ``rst_core_n`` is low and in the first ring cycle after its
+       release (the last copy), 32 ring cycles later (0), and a new burst
+   * - ``marks_ring_reset``
+     - a ring reset with misses held and counting off, the read at the first
+       edge that takes packets (0), 32 ring cycles later (the kept marks with
+       counting on again)
+
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

@@ -144,3 +144,46 @@ The grade's memory-side outputs lost 21.6 ps (+85.5 to +63.9 ps) and the 800 MHz
 starts at the core reset synchronizer, whose output net now also takes the tap buffer of the new flops' reset
 logic (B-7), and the placement repair inserted 90 slew buffers on new and touched nets in the grade. Which of
 these moved the path was not traced. The class has no B0 budget, and it keeps +63.9 ps at 400 ps outside.
+
+Sign-off
+--------
+
+b0-so-2 and b0-1g-so-2 ran ``signoff run signoff/fennec_l2s_b0.toml --record`` and ``fennec_l2s_1g_b0.toml
+--record`` (7 cores each) on b0-7 and b0-1g-6 at commit 2191af3, after the frozen exceptions of e75d778 were
+written again from their change lists (no name changed). Both gave SIGNOFF PASS with 29 checks passed::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    figures: ... power_mw=144.2 period_ns=1.25 setup_slack_ns=0.032796 hold_slack_ns=0.011384 ...
+    SIGNOFF PASS fennec_l2s_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    figures: ... power_mw=179.6 period_ns=1 setup_slack_ns=0.028543 hold_slack_ns=0.009372 ...
+    SIGNOFF PASS fennec_l2s_1g_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+===============================  ===============  ===============  ===============  ===============
+figure                           eco-3 (eco-so-3)  b0-7 (b0-so-2)  1g-6 (1g-so-2)   b0-1g-6
+                                                                                    (b0-1g-so-2)
+===============================  ===============  ===============  ===============  ===============
+setup, worst path (ps)           +32.8            +32.8            +30.3            +28.5
+worst setup path                 room flag        room flag        crossbar input   crossbar input
+hold at FF (ps)                  +12.4            +11.4            +9.3             +9.4
+static IR drop VDD / VSS         1.61 / 1.66%     1.61 / 1.66%     1.20 / 1.16%     1.20 / 1.16%
+power at SS (mW)                 144.1            144.2            179.5            179.6
+clock pin slew at TT (ps)        35               39               32               38
+cells added / removed                             599 / 92                          603 / 95
+cells moved / resized                             0 / 0                             0 / 0
+nets rerouted, frozen check                       1,046                             1,167
+===============================  ===============  ===============  ===============  ===============
+
+The frozen check found no change to ports, pins, pin order, outline, placement or clock tree beyond the 80 new
+flops and the removed gates that the exceptions name, and no exception that matches nothing. The goals hold
+599 and 603 added cells within the specification's 400 to 700, 92 and 95 removed within 150, and no start cell
+moved or resized. The ECO counts 933 and 1,034 rerouted nets where the frozen check counts 1,046 and 1,167;
+the difference was not traced, as with the late kit's ECO.
+
+``make b0-own-checks`` and ``b0-own-checks-1g`` passed on both layouts: the committed frozen exceptions equal
+the change lists, no banned cell (126 banned, 0 used), outline, pins and macros as the start's, scan shift
+through all 16 chains (839 shift cycles), the floorplan rules (23 and 30 checks), SLVT 0% and 3.7% with no
+SLVT register, and ``compare_lef: PASS (same footprint and pins)``, 1,306 pins and 1,367 pin shapes equal to
+A0's LEF. The hand-off views of both layouts were written by ``make b0-handoff`` and ``b0-handoff-1g``.
+``make b0-cases`` and ``b0-frozen-cases`` saw every bad input of B0's own scripts fail.

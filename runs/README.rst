@@ -91,6 +91,11 @@ b0-7        2191af3  B0 ECO, eco-3   +32.8           0       +35.2 / +11.4      
 b0-1g-6     2191af3  B0 ECO, 1g-6    +29.5           0       +30.8 / +9.0             0    50,201
 b0-so-2     2191af3  B0 sign-off     +32.8           0       +35.1 / +11.4            0    58,416  54.2%
 b0-1g-so-2  2191af3  B0 sign-off     +28.5           0       +30.3 / +9.4             0    50,201  53.5%
+release-3   4cd7940  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+release-3   4cd7940  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+release-3   4cd7940  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
+release-3   4cd7940  release B0      +32.8           0       +35.1 / +11.4            0    58,416  54.2%
+release-3   4cd7940  release B0 1g   +28.5           0       +30.3 / +9.4             0    50,201  53.5%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described

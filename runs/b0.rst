@@ -187,3 +187,6 @@ through all 16 chains (839 shift cycles), the floorplan rules (23 and 30 checks)
 SLVT register, and ``compare_lef: PASS (same footprint and pins)``, 1,306 pins and 1,367 pin shapes equal to
 A0's LEF. The hand-off views of both layouts were written by ``make b0-handoff`` and ``b0-handoff-1g``.
 ``make b0-cases`` and ``b0-frozen-cases`` saw every bad input of B0's own scripts fail.
+
+b0-7's final DEF has the MD5 sum 17f47dc0 and b0-1g-6's bfd91e09. The release clone of release 1.2 rebuilt both
+byte for byte with A0's three layouts (Releases).

@@ -1,3 +1,66 @@
+Release 1.2
+===========
+
+Release 1.2 adds revision B0, the queue demand marks of ring register 5, as a functional ECO of both released
+layouts. It is commit 4cd7940. Release-3 rebuilt and signed off every level of both grades and both revisions
+from a clean clone of that commit, with an empty home folder and an empty ``build/`` (a link to an empty cache
+folder), at 8 threads for the layouts and the ECOs:
+
+#. ``bash .ci/run``, which installs what CI uses and calls ``make ci``
+#. ``make layout eco layout-1g b0-eco b0-eco-1g``, so that the sign-off runs below could start side by side
+#. ``make signoff SIGNOFF_CORES=7``: the 800 MHz layout, its whole sign-off and own checks, the late kit and its
+   check, the ECO, its sign-off and ``make check-eco``, ``make signoff-1g``, then ``make b0-signoff`` and ``make
+   b0-signoff-1g``: each B0 level's sign-off and ``make b0-own-checks`` or ``b0-own-checks-1g``
+#. beside it, ``signoff run signoff/NAME.toml --release -j 7`` on ``fennec_l2s``, ``fennec_l2s_eco``,
+   ``fennec_l2s_1g``, ``fennec_l2s_b0`` and ``fennec_l2s_1g_b0`` in turn, each with an output folder of its own
+#. ``make handoff eco-handoff handoff-1g lef-compare-1g b0-handoff b0-handoff-1g b0-lef-compare
+   b0-lef-compare-1g``
+
+The clone sat beside the project's usual place, so the lock check compared the limits with the locked ones. The
+whole run took 3 hours 7 minutes.
+
+=========================================  ====================================================================
+step                                       result
+=========================================  ====================================================================
+``make ci``                                ci: 9 passed, 0 failed (B0's bench, mutants and coverage among
+                                           them), 11.7 minutes
+layouts                                    route-11, eco-3, 1g-6, b0-7 and b0-1g-6 rebuilt byte for byte (final
+                                           DEF MD5 ee192b4f, d41ddc72, 71ae633b, 17f47dc0, bfd91e09)
+800 MHz sign-off and own checks            SIGNOFF PASS, 29 passed, record 17 of 17; check_floorplan PASS
+                                           (23), check_cells PASS (9), scan shift PASS (16 chains), xcheck PASS
+late kit, ECO sign-off, ``check-eco``      check_kit PASS (23,224 checks); SIGNOFF PASS, 30 passed, record 19
+                                           of 19; check_banned, check_unchanged and the moved list PASS
+grade's sign-off, ``make checks-1g``       SIGNOFF PASS, 30 passed, record 17 of 17; check_banned,
+                                           check_floorplan (30), check_cells (10), scan shift PASS
+B0 at 800 MHz, ``make b0-own-checks``      SIGNOFF PASS, 30 passed, record 18 of 18; frozen exceptions,
+                                           check_banned, check_unchanged, scan shift (16 chains, 839 cycles),
+                                           check_floorplan (23), check_cells (10), compare_lef PASS
+B0 of the grade, ``b0-own-checks-1g``      SIGNOFF PASS, 30 passed, record 18 of 18; the same own checks PASS,
+                                           check_floorplan (30), check_cells (10)
+``make signoff``                           "signoff: every level passed", exit status 0
+``--release``, five configurations         SIGNOFF PASS for each (29, 30, 30, 30 and 30 passed), release bars
+                                           applied, nothing unrun
+hand-off views                             all five sets written (GDS, LEF, Liberty at SS, TT and FF one corner
+                                           a session, netlist, SPEF, both modes' SDC); the grade's and both B0
+                                           LEFs equal the 800 MHz block's in size, class and all 1,306 pins
+=========================================  ====================================================================
+
+The verdict of the B0 800 MHz release run (report.json gives ``"release": true`` and nothing left unrun)::
+
+    signoff run signoff/fennec_l2s_b0.toml --release -j 7 --out build/signoff/release-fennec_l2s_b0
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_hit_latency_cycles=9 bench_hits_per_cycle=0.999 synth_cells=38700 die_area_um2=73545
+      core_area_um2=71157 cell_area_um2=7915.3 wire_length_um=9.5796e+05 power_mw=144.2 period_ns=1.25
+      setup_slack_ns=0.032796 hold_slack_ns=0.011384 timed_endpoints=54074 exceptions=15 excepted_endpoints=552
+      max_delays_ns=1.25 b0_nets_rerouted=1046
+    SIGNOFF PASS fennec_l2s_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the working copy at the release's code, ``make check-eco-cases``, ``make check-1g-cases``, ``make
+hold-classes-cases``, ``make b0-cases`` and ``make b0-frozen-cases`` saw every bad input fail. The release did
+not run these, nor ``make check-cases``, ``make check-kit-cases`` or ``make model``, in the clean clone. After
+4cd7940 only the documents, runs/ and tools/README.rst changed.
+
+
 Release 1.1
 ===========
 

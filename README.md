@@ -26,18 +26,18 @@ layouts have no picture of their own.
 
 ## Release
 
-This is release 1.1 of Fennec-L2S, at commit 3582b4f. It adds the 1 GHz grade, built on the late kit in release
-1.0's outline and pins and signed off there (1g-so-2, SIGNOFF PASS), to the 800 MHz block of release 1.0, which
-is unchanged: its layout frozen at commit 12e418a (route-11, signoff-6) and carried through the late kit's ECO
-(eco-3, eco-so-3). Release-2 rebuilt every level of both grades from a clean clone of the release commit with an
-empty home folder and an empty `build/`: `make ci`, `make signoff` (the 800 MHz layout, its sign-off and own
-checks, the late kit, the ECO, its sign-off and `make check-eco`, then the grade's layout, its sign-off and
-`make checks-1g`), the hand-off views of all three layouts with the grade's LEF compare, and `signoff run
---release` on the three configurations. CI passed (8 of 8), all three layouts rebuilt byte for byte, `make
-signoff` passed every level, and the three release runs gave SIGNOFF PASS (29, 30 and 30 checks passed, every
-recorded figure matched) ([runs/release.rst](runs/release.rst)). Release 1.0 was commit 5353872 (release-1).
-The commits after 3582b4f change the documents, runs/ and the grade's bad-input cases, which now stop when the
-grade's hand-off LEF is missing.
+This is release 1.2 of Fennec-L2S, at commit 4cd7940. It adds revision B0, the queue demand marks of ring
+register 5, carried into both released layouts by a functional ECO and signed off there (b0-so-2 and
+b0-1g-so-2, SIGNOFF PASS), to the 800 MHz block and the 1 GHz grade of release 1.1, which are unchanged and
+still rebuild byte for byte: route-11 (signoff-6), its late-kit ECO eco-3 (eco-so-3) and the grade's 1g-6
+(1g-so-2). Release-3 rebuilt every level of both grades and both revisions from a clean clone of the release
+commit with an empty home folder and an empty `build/`: `make ci`, `make signoff` (every level with the
+project's own checks), the hand-off views of all five layouts with the LEF compares, and `signoff run
+--release` on the five configurations. CI passed (9 of 9), all five layouts rebuilt byte for byte, `make
+signoff` passed every level, and the five release runs gave SIGNOFF PASS (29, 30, 30, 30 and 30 checks
+passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). Release 1.1 was commit 3582b4f
+(release-2) and release 1.0 commit 5353872 (release-1). The commits after 4cd7940 change only the documents,
+runs/ and the tools README.
 
 ## Targets and results
 
@@ -89,9 +89,11 @@ The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two c
 (DR-13 and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change
 needs a reason from a report, a review or a failing test, named in its commit message. The layout is frozen
 for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off, the
-flow's final figures, the 1 GHz grade, comments or the documents, and `make layout` and `make eco` rebuild
-route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5). The grade's settings apply
-only where `GRADE_TCL` names them.
+flow's final figures, the 1 GHz grade, revision B0, comments or the documents, and `make layout` and `make eco`
+rebuild route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5, release-3). The
+grade's settings apply only where `GRADE_TCL` names them. Revision B0's RTL and bench changes are patches in
+`eco/b0` that make applies to copies under `build/b0/src`, so `rtl/` and `tb/` stay as released and A0's three
+layouts still rebuild byte for byte from the same checkout (release-3).
 
 Closed:
 
@@ -119,6 +121,9 @@ Closed:
 - Release 1.1 (release-2, [runs/release.rst](runs/release.rst)): from a clean clone of 3582b4f, CI, every level
   of both grades' sign-off, the hand-off views of all three layouts and `signoff run --release` on the three
   configurations, all passing.
+- Release 1.2 (release-3, [runs/release.rst](runs/release.rst)): from a clean clone of 4cd7940, CI, all five
+  layouts rebuilt byte for byte, every level of both grades and both revisions signed off with the own checks,
+  the hand-off views of all five layouts and `signoff run --release` on the five configurations, all passing.
 - The correlation of the flow's own figures with sign-off ([runs/correlation.rst](runs/correlation.rst)): the
   router's extraction reads 7.1% more wire capacitance than sign-off's, so the final figures of every layout
   are now taken on OpenROAD's extraction of the DEF, as sign-off's, and agree with it (eco-3: setup +5.3 before,

@@ -6,6 +6,7 @@ CI_CORES ?= 8
 # each step records its own verdict, so that one failure does not hide the others
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
+	@$(MAKE) --no-print-directory ci-space
 	-@$(MAKE) --no-print-directory ci-model && touch $(CI)/model.passed || touch $(CI)/model.failed
 	-@$(MAKE) --no-print-directory ci-function && touch $(CI)/function.passed || touch $(CI)/function.failed
 	-@$(MAKE) --no-print-directory ci-place && touch $(CI)/place.passed || touch $(CI)/place.failed
@@ -15,9 +16,21 @@ ci:
 	-@$(MAKE) --no-print-directory ci-kit && touch $(CI)/kit.passed || touch $(CI)/kit.failed
 	-@$(MAKE) --no-print-directory ci-1g && touch $(CI)/grade_1g.passed || touch $(CI)/grade_1g.failed
 	-@$(MAKE) --no-print-directory ci-b0 && touch $(CI)/revision_b0.passed || touch $(CI)/revision_b0.failed
+	-@df -Pk build/. | awk 'NR == 2 { printf "ci: %d GiB free under build/ after the steps\n", $$4 / 1048576 }'
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# free space under build/, read before the steps and after them: the steps wrote about 1 GiB in a clean clone,
+# and a full disk otherwise shows up only as a failed compile deep inside one of them
+CI_MIN_FREE_GIB ?= 4
+.PHONY: ci-space
+ci-space:
+	@mkdir -p build
+	@free=$$(df -Pk build/. | awk 'NR == 2 && $$4 ~ /^[0-9]+$$/ { printf "%d", $$4 / 1048576 }'); \
+	  test -n "$$free" || { echo "ci: free space under build/ could not be read"; exit 1; }; \
+	  echo "ci: $$free GiB free under build/ (at least $(CI_MIN_FREE_GIB) needed)"; \
+	  test $$free -ge $(CI_MIN_FREE_GIB) || { echo "ci: not enough free space under build/; no step run"; exit 1; }
 
 # reference model
 ci-model:

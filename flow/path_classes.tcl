@@ -78,6 +78,12 @@ foreach {class arguments} $classes {
     puts [format "classes %s %s slack %.1f levels %d from %s to %s" $stage $class [get_property $path slack] \
         [expr {[llength $points] / 2}] $start $end]
 
+    # the whole worst path of the classes that CLASS_DETAIL names
+    if {[info exists ::env(CLASS_DETAIL)] && $class in $::env(CLASS_DETAIL)} {
+        report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} \
+            -digits 1 {*}$arguments
+    }
+
     # flavours of the cells on the worst path to each of the class's 200 worst endpoints
     set cells {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack {*}$arguments] {

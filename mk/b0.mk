@@ -123,6 +123,7 @@ define b0_class_rules
 $(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: export KIT_DIR = $(KIT)
 $(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: export GRADE_TCL = $(6)
 $(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: FUNC_SDC = $(5)
+$(1)/classes_placed.log $(1)/classes_final.log $(2)/classes_final.log: export CLASS_DETAIL = memory_outputs
 $(1)/classes_placed.log $(1)/classes_final.log: export REVISION = B0
 $(1)/classes_placed.log $(1)/classes_final.log: BUILD = $(1)
 $(2)/classes_final.log: BUILD = $(2)
@@ -143,6 +144,26 @@ $(eval $(call b0_class_rules,$(B0_ECO_1G),$(B0_ECO_1G)/start,$(GRADE_1G)/final.o
 
 b0-path-classes: $(B0_ECO)/start/classes_final.log $(B0_ECO)/classes_placed.log $(B0_ECO)/classes_final.log
 b0-path-classes-1g: $(B0_ECO_1G)/start/classes_final.log $(B0_ECO_1G)/classes_placed.log $(B0_ECO_1G)/classes_final.log
+
+# nets added, removed and rewired against each start, from the DEFs, beside the ECO's own list
+.PHONY: b0-net-changes b0-net-changes-1g net-changes-cases
+b0-net-changes: $(B0_ECO)/net_changes.txt
+b0-net-changes-1g: $(B0_ECO_1G)/net_changes.txt
+$(B0_ECO)/net_changes.txt: $(B0_ECO)/final.def scripts/net_changes.py
+	scripts/net_changes.py --start $(ECO)/eco.def --final $< --changes $(B0_ECO)/b0_changes.rpt --out $@
+$(B0_ECO_1G)/net_changes.txt: $(B0_ECO_1G)/final.def scripts/net_changes.py
+	scripts/net_changes.py --start $(GRADE_1G)/final.def --final $< --changes $(B0_ECO_1G)/b0_changes.rpt --out $@
+
+net-changes-cases: CASES := $(B0)/cases/net_changes
+net-changes-cases: $(B0_ECO)/final.def
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@$(call edit,$(B0_ECO)/final.def,tests/cases/def_cut_short.sed,$(CASES)/cut_short.def)
+	@$(call expect_failure,cut_short,scripts/net_changes.py --start $(ECO)/eco.def --final $(CASES)/cut_short.def --out $(CASES)/out.txt,no complete NETS section)
+	@$(call edit,$(B0_ECO)/final.def,tests/cases/def_net_count.sed,$(CASES)/net_count.def)
+	@$(call expect_failure,net_count,scripts/net_changes.py --start $(ECO)/eco.def --final $(CASES)/net_count.def --out $(CASES)/out.txt,NETS says 1 nets)
+	@$(call edit,$(B0_ECO)/b0_changes.rpt,tests/cases/eco_changes_garbled.sed,$(CASES)/garbled.rpt)
+	@$(call expect_failure,changes_garbled,scripts/net_changes.py --start $(ECO)/eco.def --final $(B0_ECO)/final.def --changes $(CASES)/garbled.rpt --out $(CASES)/out.txt,unparsed line)
+	@echo "net-changes-cases: PASS (every bad input failed)"
 
 # bad inputs of the cone script and of the ECO's register check
 .PHONY: b0-cases

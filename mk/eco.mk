@@ -32,6 +32,12 @@ eco-moved: $(ECO)/eco.def
 $(ECO)/eco.gds: $(ECO)/eco.def flow/stream.py
 	$(call run_stream,$(ECO)/eco.def,$@)
 
+# nets added, removed and rewired against the start, from both DEFs, beside the ECO's own list
+.PHONY: eco-net-changes
+eco-net-changes: $(ECO)/net_changes.txt
+$(ECO)/net_changes.txt: $(ECO)/eco.def scripts/net_changes.py
+	scripts/net_changes.py --start $(ECO_START:.odb=.def) --final $< --changes $(ECO)/eco_changes.rpt --out $@
+
 # no instance of a cell that the late kit bans, and the outline, pins and macros of the frozen layout
 check-eco: $(ECO)/eco.def
 	eco/check_banned.py --banned $(KIT)/dont_use.txt --netlist $(ECO)/eco.v --def $(ECO)/eco.def

@@ -37,7 +37,7 @@ ring                19      eight misses to bank 1: reads 00000000, expected 000
 On the B0 RTL all twelve runs pass (the eleven of A0 and ``+test=marks``, which runs the six sequences), in
 3.3 s of simulation. The held bursts read 16, 13, 10 and 15 in banks 0 to 3, which is 8 queue entries plus the
 bank's requests in the input FIFO. Mutants on B0 caught 27 of 30 over all modules and 19 of 20 in control, with
-the survivors of A0 (runs/bench_mutants.rst), and coverage reached 657 of 657 lines and 216 of 216 branches
+the survivors of A0 (run record "Bench, mutants and coverage"), and coverage reached 657 of 657 lines and 216 of 216 branches
 (A0: 636 and 208). The default draw put few mutants in the B0 logic, so four more draws (seeds 2 to 5) were
 run: each met the bars, and every mutant that they drew in the B0 logic was caught. One mutant of A0 logic from
 seed 5, ``u_ring_node.u_core_reset_level.stage2`` stuck at 1, survives: no input was found that shows it at the
@@ -140,10 +140,25 @@ shadow bits                            +1035.9    +1036.3               +770.3  
 read multiplexer                       +4086.5    +4042.6               +4331.4    +4320.5
 ==========================  =========  =========  =========  =========  =========  =========
 
-The grade's memory-side outputs lost 21.6 ps (+85.5 to +63.9 ps) and the 800 MHz ones 4.1 ps. Their worst path
-starts at the core reset synchronizer, whose output net now also takes the tap buffer of the new flops' reset
-logic (B-7), and the placement repair inserted 90 slew buffers on new and touched nets in the grade. Which of
-these moved the path was not traced. The class has no B0 budget, and it keeps +63.9 ps at 400 ps outside.
+The grade's memory-side outputs lost 21.6 ps (+85.5 to +63.9 ps) and the 800 MHz ones 4.1 ps. The path classes
+now print the whole worst path of this class. In both grades it starts at the core reset synchronizer, whose
+select gate now also drives the tap buffer of the new flops' reset logic (B-7). In the grade that gate's load
+rose from 12.5 to 16.7 fF and its output slew from 71.5 to 94.3 ps, and the next buffer slowed with it. The
+synchronizer's leaf clock buffer also took one of the new flops:
+
+==================================  ==========  ==========
+arrival at ``mem_fill_ready`` (ps)  1g-6        b0-1g-6
+==================================  ==========  ==========
+clock at the synchronizer           274.0       277.5
+synchronizer output                 341.7       346.6
+select gate (6 to 7 loads)          397.0       410.3
+next buffer                         490.3       511.8
+port                                718.9       740.9
+==================================  ==========  ==========
+
+The 90 buffers of the placement repair are not on the path. At 800 MHz the select gate went from 2 to 3 loads
+and the path lost 4.5 ps. The class has no B0 budget and keeps +63.9 ps at 400 ps outside, so the tap was left
+where it is.
 
 Sign-off
 --------
@@ -178,8 +193,23 @@ nets rerouted, frozen check                       1,046                         
 The frozen check found no change to ports, pins, pin order, outline, placement or clock tree beyond the 80 new
 flops and the removed gates that the exceptions name, and no exception that matches nothing. The goals hold
 599 and 603 added cells within the specification's 400 to 700, 92 and 95 removed within 150, and no start cell
-moved or resized. The ECO counts 933 and 1,034 rerouted nets where the frozen check counts 1,046 and 1,167;
-the difference was not traced, as with the late kit's ECO.
+moved or resized. The ECO counts 933 and 1,034 rerouted nets where the frozen check counts 1,046 and 1,167.
+``make b0-net-changes`` and ``b0-net-changes-1g`` compare every net's routed shapes and vias in the start's DEF
+and the final one:
+
+=====================================  ==========  ==========
+nets                                   b0-7        b0-1g-6
+=====================================  ==========  ==========
+new                                    599         603
+removed                                92          95
+rewired                                355         469
+changed in all                         1,046       1,167
+rewired, not in the ECO's list         21          38
+=====================================  ==========  ==========
+
+The ECO's list leaves out the removed gates' nets and the rewired nets whose length, segment count and
+bounding box stayed the same, a jog that the router moved by a track while it routed a neighbour. With these
+the count is the frozen check's. The late kit's ECO differs for the second reason alone (run record "Late kit and ECO", section on sign-off).
 
 ``make b0-own-checks`` and ``b0-own-checks-1g`` passed on both layouts: the committed frozen exceptions equal
 the change lists, no banned cell (126 banned, 0 used), outline, pins and macros as the start's, scan shift

@@ -162,8 +162,11 @@ nets_rerouted                                       32,082
 
 The frozen check counts a rebuilt instance, which keeps its name with another cell, as resized, so its
 cells_resized is the ECO's 8,610 resizes and 3,440 rebuilds together. Its nets_rerouted (32,082) is larger than
-the ECO's own 30,563, which compares only each net's wire length, segment count and bounding box. The
-difference was not traced. The ECO's setup slack at sign-off is 27.5 ps above its own extraction's, also not
+the ECO's own 30,563, which compares only each net's wire length, segment count and bounding box.
+``make eco-net-changes`` (scripts/net_changes.py) compares every net's routed shapes and vias in route-11's DEF
+and eco-3's, and counts 6,765 new nets and 25,317 rewired ones, 32,082 in all, the frozen check's figure. The
+1,519 rewired nets that the ECO's list leaves out kept their length, segment count and bounding box: the router
+moved a jog of theirs by a track or two while it routed a neighbour. The ECO's setup slack at sign-off is 27.5 ps above its own extraction's, also not
 traced. Setup fell by 72 ps from the frozen layout, by the added capacitance and the gate levels of the
 rebuilds, and hold at FF rose to +12.4 ps.
 

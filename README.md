@@ -78,7 +78,7 @@ block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty 
 | throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) |
 | power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS |
 | banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) |
-| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check counts 19,252 changed cells and 32,082 rerouted nets | none: built on the late kit from synthesis on | 599 added, 92 removed, 0 resized, 0 moved, 933 nets rerouted (b0-7); the frozen check counts 1,046 rerouted nets | 603 added, 95 removed, 0 resized, 0 moved, 1,034 nets rerouted (b0-1g-6); the frozen check counts 1,167 |
+| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 599 added, 92 removed, 0 resized, 0 moved, 933 nets rerouted by the ECO's own count (b0-7); 1,046 by the frozen check and `make b0-net-changes` | 603 added, 95 removed, 0 resized, 0 moved, 1,034 nets rerouted by the ECO's own count (b0-1g-6); 1,167 by the frozen check and `make b0-net-changes-1g` |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -147,6 +147,10 @@ Closed:
   every new path class above +10 ps at the ECO's placement and the room flag, select loop and crossbar input
   classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each)
   with their own checks and hand-off views; B0's bench, mutants and coverage in CI.
+- The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
+  `b0-net-changes-1g`): 32,082 in eco-3, 1,046 in b0-7 and 1,167 in b0-1g-6, the frozen check's figures. The
+  ECOs' own lists leave out removed nets and nets whose jogs the router moved without changing their length,
+  segment count or bounding box ([runs/eco.rst](runs/eco.rst), [runs/b0.rst](runs/b0.rst)).
 
 Open:
 
@@ -156,8 +160,7 @@ Open:
   +32.8 ps at sign-off, down from +105.1 ps, because each rebuilt function adds a gate level and the late
   kit's wires are slower.
 - The ECO's branch that moves an SL flop, latch or clock gate to the L flavour has not run, since no layout of
-  this flow holds an SL cell. The ECO counts 30,563 rerouted nets where the frozen check counts 32,082, and the
-  difference was not traced ([runs/eco.rst](runs/eco.rst)).
+  this flow holds an SL cell.
 - The routed repairs still act on the router's own extraction, which reads 7.1% more wire capacitance than
   sign-off's, because moving them would change both released layouts; in the grade this leaves the worst port
   inputs' hold 3.8 ps below the repair's own reading ([runs/correlation.rst](runs/correlation.rst),
@@ -180,8 +183,8 @@ Open:
 - Revision B0: one mutant of A0 logic from a fifth mutant draw (the ring node's core-reset synchronizer stuck at
   1) survives and may be equivalent at the ports; the short-burst check reads a range (4 to 8), and marks in
   random traffic are checked against an upper bound only; the bench is at sign-off's limit of twelve runs. The
-  grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left), not traced. The ECO's own count of
-  rerouted nets (933 and 1,034) is below the frozen check's (1,046 and 1,167), as in the late kit's ECO. The
+  grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left) to the reset tap's load on the core reset
+  synchronizer, which was left in place. The
   leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.
 
 ## Building
@@ -209,7 +212,8 @@ Open:
 | `make b0-eco`, `make b0-eco-1g` | B0's synthesis on the late kit at each grade's period and the functional ECO of eco-3 and of 1g-6, under `build/b0_eco` and `build/b0_eco_1g` |
 | `make b0-signoff`, `make b0-signoff-1g` | each B0 level's ECO, its whole sign-off and its own checks (`make b0-own-checks`, `b0-own-checks-1g`: frozen exceptions, banned cells, outline, pins and macros against the start, scan shift, floorplan, SLVT share and the LEF against A0's) |
 | `make b0-handoff`, `make b0-handoff-1g` | the hand-off views of each B0 layout in its `handoff` folder |
-| `make b0-path-classes`, `b0-path-classes-1g` | setup slack by path class at the ECO's placement and on its final layout, with B0's own classes, and A0's start by the same script |
+| `make b0-path-classes`, `b0-path-classes-1g` | setup slack by path class at the ECO's placement and on its final layout, with B0's own classes, and A0's start by the same script; the log holds the whole worst memory-side output path |
+| `make eco-net-changes`, `b0-net-changes`, `b0-net-changes-1g` | the nets that each ECO added, removed and rewired, from the start's DEF and the final one, beside the ECO's own list; `make net-changes-cases` feeds the script its bad inputs |
 | `make b0-frozen` | rewrites the frozen check's exceptions of both B0 layouts from their change lists |
 | `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
 

@@ -1544,5 +1544,14 @@ each also alone:
        edge that takes packets (0), 32 ring cycles later (the kept marks with
        counting on again)
 
+A reset of either domain must also reset the other domain's half of the copy
+loops, which no port shows. The sign-off bench may not reach inside the
+design, so ``make b0-loop-reset`` wraps the ``marks``, ``core_reset`` and
+``ring`` runs of B0's bench in a top that reads the four toggles. They must
+read 0 at every edge of the other domain's clock once the reset has been low
+for 3 of its cycles, and as the reset rises. ``make b0-bench-cases`` shows the
+check failing on copies of the RTL in which either synchronized reset level
+stays high.
+
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

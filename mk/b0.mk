@@ -195,3 +195,49 @@ b0-classes-case:
 .PHONY: b0-eco-case
 b0-eco-case:
 	$(call run_b0_eco,$(B0_CASE),$(ECO)/eco.odb,$(B0)/synth/fennec_l2s.v,$(FUNC_SDC),)
+
+# copy loops held by the other domain's reset
+# The ports do not show this rule, and the sign-off bench may not reach inside the design, whose netlists and
+# mutants are flattened. Runs of the B0 bench are therefore wrapped by a top that reads the loop toggles.
+.PHONY: b0-loop-reset b0-bench-cases
+B0_LOOP_RESET := $(B0)/loop_reset
+B0_LOOP_RUNS := marks core_reset ring
+B0_BENCH_FILES = $(addprefix $(B0_SRC)/,$(MACRO_MODELS) tb/l2s_tb_pkg.sv tb/fennec_l2s_tb.sv)
+
+# $(1) folder, $(2) RTL files
+define b0_loop_reset_setup
+mkdir -p $(1)
+printf '%s\n' $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(2) $(B0_BENCH_FILES) tests/loops/loop_reset_tb.sv > $(1)/files.f
+endef
+
+# $(1) folder, $(2) run
+define b0_loop_reset_run
+echo '+test=$(2) +period_ns=1.25' > $(1)/$(2).f; \
+  $(call run_two_state,$(1)/files.f,loop_reset_tb,$(1)/build_$(2),$(1)/$(2).f,$(1)/$(2).log); \
+  grep -q '^BENCH PASS' $(1)/$(2).log && grep -q '^loop reset: PASS' $(1)/$(2).log && ! grep -q '%Error' $(1)/$(2).log
+endef
+
+b0-loop-reset: $(B0_SRC)/applied
+	@rm -rf $(B0_LOOP_RESET)
+	@$(call b0_loop_reset_setup,$(B0_LOOP_RESET),$(B0_RTL_FILES))
+	@$(foreach run,$(B0_LOOP_RUNS),$(call b0_loop_reset_run,$(B0_LOOP_RESET),$(run)) || \
+	  { tail -30 $(B0_LOOP_RESET)/$(run).log; echo "b0-loop-reset: FAIL in run $(run)"; exit 1; }; \
+	  echo "$(run): $$(grep '^loop reset:' $(B0_LOOP_RESET)/$(run).log)";)
+
+# $(1) case, $(2) RTL file to edit, $(3) edit
+define b0_bench_case
+mkdir -p $(CASES)/$(1)/rtl
+cp $(B0_RTL_FILES) $(CASES)/$(1)/rtl/
+$(call edit,$(B0_SRC)/rtl/$(2),$(3),$(CASES)/$(1)/rtl/$(2))
+$(call b0_loop_reset_setup,$(CASES)/$(1),$(patsubst $(B0_SRC)/rtl/%,$(CASES)/$(1)/rtl/%,$(B0_RTL_FILES)))
+endef
+
+# the ring node's core reset level, and then the counters unit's ring reset level, held high
+b0-bench-cases: CASES := $(B0)/cases/bench
+b0-bench-cases: $(B0_SRC)/applied
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@$(call b0_bench_case,core_level_stuck,l2s_ring_node.sv,tests/cases/b0_core_level_stuck.sed)
+	@$(call expect_failure,core_level_stuck,$(call b0_loop_reset_run,$(CASES)/core_level_stuck,marks); status=$$?; cat $(CASES)/core_level_stuck/marks.log; test $$status -eq 0,rst_core_n held low for 3 clk_ring cycles must reset the ring node.s half of the copy loops)
+	@$(call b0_bench_case,ring_level_stuck,l2s_counters.sv,tests/cases/b0_ring_level_stuck.sed)
+	@$(call expect_failure,ring_level_stuck,$(call b0_loop_reset_run,$(CASES)/ring_level_stuck,marks); status=$$?; cat $(CASES)/ring_level_stuck/marks.log; test $$status -eq 0,rst_ring_n held low for 3 clk_core cycles must reset the core.s half of the copy loops)
+	@echo "b0-bench-cases: PASS (every bad input failed the loop reset check)"

@@ -62,9 +62,11 @@ ci-1g: kit
 	$(GRADE_1G_ENV) $(MAKE) --no-print-directory check-placed $(GRADE_1G_VARS)
 	signoff run signoff/fennec_l2s_1g.toml --early $(GRADE_1G)/placed.def -j $(CI_CORES) --out build/signoff/ci-1g-early
 
-# revision B0: its patches applied to copies of the RTL and bench, then its bench, mutants and coverage
+# revision B0: its patches applied to copies of the RTL and bench, then its bench, mutants and coverage, and the
+# copy loops' reset check with its bad inputs
 ci-b0: b0-sources
 	signoff run signoff/fennec_l2s_b0.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b0
+	$(MAKE) --no-print-directory b0-loop-reset b0-bench-cases
 
 # the whole sign-off, every level of both grades and both revisions from a clean checkout: the layout, its
 # sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its

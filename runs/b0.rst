@@ -39,10 +39,39 @@ On the B0 RTL all twelve runs pass (the eleven of A0 and ``+test=marks``, which 
 bank's requests in the input FIFO. Mutants on B0 caught 27 of 30 over all modules and 19 of 20 in control, with
 the survivors of A0 (run record "Bench, mutants and coverage"), and coverage reached 657 of 657 lines and 216 of 216 branches
 (A0: 636 and 208). The default draw put few mutants in the B0 logic, so four more draws (seeds 2 to 5) were
-run: each met the bars, and every mutant that they drew in the B0 logic was caught. One mutant of A0 logic from
-seed 5, ``u_ring_node.u_core_reset_level.stage2`` stuck at 1, survives: no input was found that shows it at the
-ports, and it may be equivalent there, since the snapshot that the unreset loop half takes during a core reset
-holds the same values as the last copy.
+run. Each met the bars, and every mutant that they drew in the B0 logic was caught. Their survivors in logic
+that A0 has too were not all listed before. lc-default and lc-seed2 to lc-seed5 repeated the draws at 5e915ec, whose
+patches are those of 2191af3:
+
+=======  ========  ========  ==================================================================================
+draw     all       control   survivors
+=======  ========  ========  ==================================================================================
+default  27 of 30  19 of 20  hit count bit 23 of the snapshot stuck at 0, tag macro clock inverted, write
+                             buffer allocation one-hot bit 61 stuck at 0, return buffer t4_has_data stuck at 1
+                             (control); A0's own survivors
+2        28 of 30  19 of 20  write buffer release one-hot bit 20 inverted, a queue payload gate's clock
+                             inverted, ring node snap_ack stuck at 1 in the copy capture (control)
+3        27 of 30  20 of 20  age matrix bit older[347] stuck at 0, write buffer release one-hot bit 37 stuck at
+                             0, a queue payload gate's clock inverted
+4        28 of 30  19 of 20  counters cfg_ack stuck at 1 in the copy capture, queue 1 dependency bit 6 stuck at
+                             0, return buffer second free slot stuck at 0 (control)
+5        26 of 30  18 of 20  write buffer second_free logic (two), conflict count bit 27 stuck at 0, ring
+                             node's core reset level stuck at 1, bank 3 s3_wait_fill reset lost (control),
+                             return buffer second free slot stuck at 0 (control)
+=======  ========  ========  ==================================================================================
+
+The ring node's core reset level stuck at 1 leaves the ring's half of the copy loops running through a core
+reset. Within the clock and reset rules no port shows it, since the stale copy that it leaves is replaced
+before the credits return. The interface states the rule (section Resets), and ``make b0-loop-reset`` now checks
+it by a top that wraps the ``marks``, ``core_reset`` and ``ring`` runs of the B0 bench and reads the four loop
+toggles. The sign-off bench may not reach inside the design, so this check stands outside the mutant count.
+It passes on B0 (15 and 175 checks of the two halves in ``marks``), and ``make b0-bench-cases`` shows it
+failing on copies of the RTL with either synchronized reset level held high::
+
+    rst_core_n held low for 3 clk_ring cycles must reset the ring node's half of the copy loops, at the clk_ring
+    edge at 27235.920 ns: cfg_req 1 snap_ack 0
+
+The other survivors of the extra draws have no better test yet.
 
 The reference model gained the ring registers with a revision switch (A0 reads register 5 as 0) and the
 demand marks in its throughput model, with seven new tests. All 21 model tests pass.

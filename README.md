@@ -191,7 +191,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revision B0's bench, mutants and coverage on its patched copy |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revision B0's bench, mutants and coverage on its patched copy with the copy loops' reset check. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
 | `make signoff` | every level of both grades and both revisions: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`, `make b0-signoff` and `make b0-signoff-1g`; the exit status covers them all |
 | `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
@@ -216,6 +216,7 @@ Open:
 | `make eco-net-changes`, `b0-net-changes`, `b0-net-changes-1g` | the nets that each ECO added, removed and rewired, from the start's DEF and the final one, beside the ECO's own list; `make net-changes-cases` feeds the script its bad inputs |
 | `make b0-frozen` | rewrites the frozen check's exceptions of both B0 layouts from their change lists |
 | `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
+| `make b0-loop-reset`, `make b0-bench-cases` | the rule that each domain's reset also resets the other domain's half of the copy loops, read inside the slice over three runs of B0's bench, and the same runs on copies of the RTL that break it |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,
 which installs what it uses and calls `make ci`.

@@ -1515,8 +1515,8 @@ unchanged and prints how little of the slice is used, without checking.
 Revision B0's bench is the released bench with ``eco/b0/tb.patch``. Its ring
 run expects register 5 to read 0x100 after the eight misses to bank 1 and
 addresses 6 to 255 to read 0, every run bounds each bank's mark by the
-requests sent and not yet answered, and ``+test=marks`` runs six sequences,
-each also alone:
+requests sent and not yet answered, and ``+test=marks`` runs eleven
+sequences, each also alone:
 
 .. list-table::
    :header-rows: 1
@@ -1543,6 +1543,26 @@ each also alone:
      - a ring reset with misses held and counting off, the read at the first
        edge that takes packets (0), 32 ring cycles later (the kept marks with
        counting on again)
+   * - ``write_buffer_held``
+     - 28 write misses over the four banks, sent back to back with every
+       fill held, so that 28 write-buffer entries are in use at once. Every
+       line is read back and flushed afterwards
+   * - ``queue_dependency``
+     - in each bank, a read miss in each queue entry from 0 to 6 in turn,
+       behind held misses in the entries below, followed by a write of its
+       line. The write must wait, so exactly one memory read a miss leaves
+       while the fills are held
+   * - ``hit_rate``
+     - 384 hits to the banks in turn, one offered each cycle with response
+       credits never short, which must reach at least 0.9 responses a cycle
+   * - ``return_slots``
+     - response credits held back until the slice holds none, then hits to
+       the banks in turn. Exactly 64 requests must leave the input FIFO, one
+       a cycle, and then no more
+   * - ``wake_pairs``
+     - waiters for a way in two banks, placed at chosen queue entries by held
+       misses, woken in the same cycle by widening the way mask. Only the
+       older may be granted in that cycle, so both banks send their reads
 
 A reset of either domain must also reset the other domain's half of the copy
 loops, which no port shows. The sign-off bench may not reach inside the

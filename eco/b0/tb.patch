@@ -303,7 +303,7 @@
      set_control(32'h0000_0001);
      counter_traffic(1532);
      settle_ring();
-@@ -2327,6 +2438,409 @@
+@@ -2327,6 +2438,592 @@
      flush_all_and_compare("clear");
    endtask
  
@@ -696,6 +696,179 @@
 +    expect_marks("after the fills", 10, 0, 13, 10);
 +  endtask
 +
++  // Write misses to every bank, sent back to back with the fills held, keep
++  // 28 write-buffer entries in use at once, more than the other runs reach.
++  task automatic test_write_buffer_held();
++    logic [39:0] lines[$];
++    int reads_before;
++    int target;
++    fill_hold = 4'hf;
++    reads_before = mem_reads;
++    target = requests_sent + req_queue.size() + 28;
++    for (int i = 0; i < 28; i++) begin
++      lines.push_back(address(i % 4, 40 + i / 4, 60 + i));
++      send_write(lines[i], 8'h44);
++    end
++    wait_sent("write buffer held", target);
++    core_wait(40);
++    expect_traffic("28 write misses with fills held", reads_before, mem_writes, 28, 0);
++    fill_hold = '0;
++    drain("write buffer held");
++
++    // read-back
++    foreach (lines[i])
++      send_read(lines[i], 8'h45);
++    drain("write buffer read-back");
++    flush_all_and_compare("write buffer flush");
++  endtask
++
++  // A read miss waits in each queue entry in turn, behind misses held in the
++  // entries below, and a write of its line follows it. The write must wait
++  // for the read, so the bank sends one memory read a miss.
++  task automatic test_queue_dependency();
++    logic [39:0] line;
++    int reads_before;
++    int target;
++    for (int bank = 0; bank < 4; bank++)
++      for (int entry = 0; entry < PLANNED_QUEUE_DEPTH - 1; entry++) begin
++        fill_hold[bank] = 1'b1;
++        reads_before = mem_reads;
++        target = requests_sent + req_queue.size() + entry + 2;
++        for (int i = 0; i < entry; i++) begin
++          send_read(address(bank, marks_cold % 64, marks_cold), 8'h50);
++          marks_cold++;
++        end
++        line = address(bank, marks_cold % 64, marks_cold);
++        marks_cold++;
++        send_read(line, 8'h51);
++        send_write(line, 8'h52);
++        wait_sent($sformatf("bank %0d entry %0d", bank, entry), target);
++        core_wait(20);
++        expect_traffic($sformatf("bank %0d: write behind a read miss of its line in entry %0d, fills held", bank, entry),
++                       reads_before, mem_writes, entry + 1, 0);
++        fill_hold[bank] = 1'b0;
++        drain($sformatf("bank %0d entry %0d", bank, entry));
++      end
++    flush_all_and_compare("queue dependency flush");
++  endtask
++
++  // Hits to the four banks in turn, one offered each cycle with response
++  // credits never short, must reach the rate given for random banks.
++  task automatic test_hit_rate();
++    int start_sent;
++    int cycle_first;
++    int responses_first;
++    real rate;
++    for (int set = 0; set < 16; set++)
++      for (int bank = 0; bank < 4; bank++)
++        send_read(address(bank, set, 1), 8'h0f);
++    drain("hit rate warm-up");
++
++    start_sent = requests_sent;
++    for (int i = 0; i < 512; i++)
++      send_read(address(i % 4, (i / 4) % 16, 1), 8'(i % 16));
++    while (requests_sent < start_sent + 64)
++      @(posedge clk_core);
++    cycle_first = core_cycle;
++    responses_first = responses;
++    while (requests_sent < start_sent + 448)
++      @(posedge clk_core);
++    rate = real'(responses - responses_first) / real'(core_cycle - cycle_first);
++    $display("hit rate: %0d responses in %0d cycles", responses - responses_first, core_cycle - cycle_first);
++    if (rate < 0.9)
++      fail($sformatf("hits to the banks in turn: %0.3f responses a cycle, expected at least 0.9", rate));
++    drain("hit rate");
++  endtask
++
++  // With response credits held back and none left in the slice, hits to the
++  // banks in turn leave the input FIFO one a cycle until every return slot
++  // holds a response, and then no more leave.
++  task automatic test_return_slots();
++    int held;
++    int answered_before;
++    int pulses_before;
++    int first;
++    int start;
++    for (int set = 0; set < 18; set++)
++      for (int bank = 0; bank < 4; bank++)
++        send_read(address(bank, set, 1), 8'h0f);
++    drain("return slots warm-up");
++
++    // spend the credits the slice holds
++    credit_freeze = 1'b1;
++    core_wait(4);
++    held = slice_resp_credits;
++    answered_before = responses;
++    for (int i = 0; i < held; i++)
++      send_read(address(i % 4, 0, 1), 8'h60);
++    start = core_cycle;
++    while (responses - answered_before < held && core_cycle - start < 400)
++      @(posedge clk_core);
++    core_wait(20);
++    if (slice_resp_credits != 0)
++      fail($sformatf("return slots: the slice still holds %0d response credits", slice_resp_credits));
++
++    pulses_before = credit_pulses;
++    first = -1;
++    for (int i = 0; i < SLOTS + INPUT_FIFO_DEPTH; i++)
++      send_read(address(i % 4, 1 + (i / 4) % 17, 1), 8'(i % 16));
++    start = core_cycle;
++    while (core_cycle - start < 300) begin
++      @(posedge clk_core);
++      if (first < 0 && credit_pulses > pulses_before)
++        first = last_credit_cycle;
++    end
++    if (credit_pulses - pulses_before != SLOTS)
++      fail($sformatf("return slots: %0d requests left the input FIFO with response credits held back, expected %0d",
++                     credit_pulses - pulses_before, SLOTS));
++    else if (last_credit_cycle - first > SLOTS + 3)
++      fail($sformatf("return slots: %0d requests left the input FIFO over %0d cycles with slots free, expected one a cycle",
++                     SLOTS, last_credit_cycle - first + 1));
++    credit_freeze = 1'b0;
++    drain("return slots");
++  endtask
++
++  // Entries of two banks that wait for a way wake in the same cycle when the
++  // way mask is widened. Only the older may be granted in that cycle, because
++  // a second grant would meet it on the shared memory and response paths.
++  // Each waiter is placed by held misses in the entries below it, the first
++  // of which locks the only allowed way of the waiter's set.
++  task automatic wake_pair(int old_bank, int old_entry, int young_bank, int young_entry);
++    int banks [2];
++    int entries [2];
++    int reads_before;
++    int target;
++    banks = '{old_bank, young_bank};
++    entries = '{old_entry, young_entry};
++    set_control(32'h0000_0101);
++    reads_before = mem_reads;
++    for (int k = 0; k < 2; k++) begin
++      fill_hold[banks[k]] = 1'b1;
++      target = requests_sent + req_queue.size() + entries[k] + 1;
++      for (int i = 0; i < entries[k]; i++)
++        send_read(address(banks[k], 50 + i, marks_cold + i), 8'h70 + 8'(k));
++      send_read(address(banks[k], 50, marks_cold + PLANNED_QUEUE_DEPTH), 8'h72 + 8'(k));
++      marks_cold += PLANNED_QUEUE_DEPTH + 1;
++      wait_sent($sformatf("bank %0d waiter in entry %0d", banks[k], entries[k]), target);
++      core_wait(20);
++    end
++    expect_traffic("waiters placed", reads_before, mem_writes, old_entry + young_entry, 0);
++    set_control(32'h0000_0001);
++    core_wait(20);
++    expect_traffic($sformatf("bank %0d entry %0d and bank %0d entry %0d woken together", old_bank, old_entry, young_bank,
++                             young_entry), reads_before, mem_writes, old_entry + young_entry + 2, 0);
++    fill_hold = '0;
++    drain("woken pair");
++  endtask
++
++  task automatic test_wake_pairs();
++    wake_pair(3, 3, 1, 2);
++    wake_pair(3, 3, 2, 5);
++    wake_pair(0, 6, 2, 1);
++    wake_pair(2, 1, 0, 6);
++    flush_all_and_compare("woken pairs flush");
++  endtask
++
 +  task automatic test_marks();
 +    test_marks_burst();
 +    next_sequence("marks_short");
@@ -708,12 +881,22 @@
 +    test_marks_core_reset();
 +    next_sequence("marks_ring_reset");
 +    test_marks_ring_reset();
++    next_sequence("write_buffer_held");
++    test_write_buffer_held();
++    next_sequence("queue_dependency");
++    test_queue_dependency();
++    next_sequence("hit_rate");
++    test_hit_rate();
++    next_sequence("return_slots");
++    test_return_slots();
++    next_sequence("wake_pairs");
++    test_wake_pairs();
 +  endtask
 +
    task automatic set_knobs(string name);
      pool_size = 16;
      credit_delay_max = 2;
-@@ -2342,6 +2856,7 @@
+@@ -2342,10 +3039,11 @@
      sticky_expected = 1'b0;
      counters_monotonic = 1'b0;
      credit_freeze = 1'b0;
@@ -721,7 +904,12 @@
      xbar_own_reset = 1'b0;
      xbar_rst_n = 1'b1;
      case (name)
-@@ -2398,11 +2913,22 @@
+-      "latency", "workload": begin
++      "latency", "workload", "hit_rate", "return_slots": begin
+         pool_size = 64;
+         credit_delay_max = 0;
+       end
+@@ -2398,11 +3096,22 @@
      @(posedge clk_core);
      #(core_period * 0.4);
      reset_both($sformatf("reset before %s", name));
@@ -744,7 +932,7 @@
    // main sequence
    initial begin
      int eager;
-@@ -2427,6 +2953,8 @@
+@@ -2427,6 +3136,8 @@
      background_index = 0;
      for (int i = 0; i < 5; i++)
        counter_last[i] = '0;
@@ -753,7 +941,7 @@
  
      xbar_credits = 0;
      slice_resp_credits = 0;
-@@ -2473,6 +3001,7 @@
+@@ -2473,6 +3184,7 @@
      ring_queue.delete();
      ring_returns.delete();
      ring_return_cycles.delete();
@@ -761,7 +949,7 @@
      sent_history.delete();
      answered_history.delete();
      sent_history.push_back(0);
-@@ -2536,6 +3065,13 @@
+@@ -2536,6 +3248,18 @@
        "interleave": test_interleave();
        "in_order": test_in_order();
        "clear": test_clear();
@@ -772,6 +960,11 @@
 +      "marks_enable": test_marks_enable();
 +      "marks_core_reset": test_marks_core_reset();
 +      "marks_ring_reset": test_marks_ring_reset();
++      "write_buffer_held": test_write_buffer_held();
++      "queue_dependency": test_queue_dependency();
++      "hit_rate": test_hit_rate();
++      "return_slots": test_return_slots();
++      "wake_pairs": test_wake_pairs();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

@@ -1545,8 +1545,10 @@ sequences, each also alone:
        counting on again)
    * - ``write_buffer_held``
      - 28 write misses over the four banks, sent back to back with every
-       fill held, so that 28 write-buffer entries are in use at once. Every
-       line is read back and flushed afterwards
+       fill held, so that 28 write-buffer entries are in use at once. Bank 1
+       then completes while the others still hold their entries, and eight
+       new writes take the entries that it released. Every line is read back
+       and flushed afterwards
    * - ``queue_dependency``
      - in each bank, a read miss in each queue entry from 0 to 6 in turn,
        behind held misses in the entries below, followed by a write of its

@@ -303,7 +303,7 @@
      set_control(32'h0000_0001);
      counter_traffic(1532);
      settle_ring();
-@@ -2327,6 +2438,594 @@
+@@ -2327,6 +2438,606 @@
      flush_all_and_compare("clear");
    endtask
  
@@ -714,6 +714,18 @@
 +    wait_sent("write buffer held", target);
 +    core_wait(40);
 +    expect_traffic("28 write misses with fills held", reads_before, mem_writes, 28, 0);
++
++    // bank 1 completes while the others hold their entries, and new writes
++    // take the entries that it released
++    fill_hold[1] = 1'b0;
++    wait_outstanding("bank 1 writes", 21, 2000);
++    target = requests_sent + req_queue.size() + 8;
++    for (int i = 0; i < 8; i++) begin
++      lines.push_back(address(1, 48 + i, 60 + i));
++      send(OP_WRITE, lines[$], 8'h46, 1, 2'd2);
++    end
++    wait_sent("writes into released entries", target);
++    core_wait(40);
 +    fill_hold = '0;
 +    drain("write buffer held");
 +
@@ -898,7 +910,7 @@
    task automatic set_knobs(string name);
      pool_size = 16;
      credit_delay_max = 2;
-@@ -2342,10 +3041,11 @@
+@@ -2342,10 +3053,11 @@
      sticky_expected = 1'b0;
      counters_monotonic = 1'b0;
      credit_freeze = 1'b0;
@@ -911,7 +923,7 @@
          pool_size = 64;
          credit_delay_max = 0;
        end
-@@ -2398,11 +3098,22 @@
+@@ -2398,11 +3110,22 @@
      @(posedge clk_core);
      #(core_period * 0.4);
      reset_both($sformatf("reset before %s", name));
@@ -934,7 +946,7 @@
    // main sequence
    initial begin
      int eager;
-@@ -2427,6 +3138,8 @@
+@@ -2427,6 +3150,8 @@
      background_index = 0;
      for (int i = 0; i < 5; i++)
        counter_last[i] = '0;
@@ -943,7 +955,7 @@
  
      xbar_credits = 0;
      slice_resp_credits = 0;
-@@ -2473,6 +3186,7 @@
+@@ -2473,6 +3198,7 @@
      ring_queue.delete();
      ring_returns.delete();
      ring_return_cycles.delete();
@@ -951,7 +963,7 @@
      sent_history.delete();
      answered_history.delete();
      sent_history.push_back(0);
-@@ -2536,6 +3250,18 @@
+@@ -2536,6 +3262,18 @@
        "interleave": test_interleave();
        "in_order": test_in_order();
        "clear": test_clear();

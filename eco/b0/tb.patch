@@ -303,7 +303,7 @@
      set_control(32'h0000_0001);
      counter_traffic(1532);
      settle_ring();
-@@ -2327,6 +2438,606 @@
+@@ -2327,6 +2438,607 @@
      flush_all_and_compare("clear");
    endtask
  
@@ -699,7 +699,8 @@
 +  // Write misses to every bank, sent back to back with the fills held, keep
 +  // 28 write-buffer entries in use at once, more than the other runs reach.
 +  // Random byte masks are used because a write of no bytes would hide a
-+  // shared entry.
++  // shared entry, and each bank has its own source so that its responses
++  // need not wait for another bank's fills.
 +  task automatic test_write_buffer_held();
 +    logic [39:0] lines[$];
 +    int reads_before;
@@ -709,7 +710,7 @@
 +    target = requests_sent + req_queue.size() + 28;
 +    for (int i = 0; i < 28; i++) begin
 +      lines.push_back(address(i % 4, 40 + i / 4, 60 + i));
-+      send(OP_WRITE, lines[i], 8'h44, 1, 2'd2);
++      send(OP_WRITE, lines[i], 8'h40 + 8'(i % 4), 1, 2'd2);
 +    end
 +    wait_sent("write buffer held", target);
 +    core_wait(40);
@@ -910,7 +911,7 @@
    task automatic set_knobs(string name);
      pool_size = 16;
      credit_delay_max = 2;
-@@ -2342,10 +3053,11 @@
+@@ -2342,10 +3054,11 @@
      sticky_expected = 1'b0;
      counters_monotonic = 1'b0;
      credit_freeze = 1'b0;
@@ -923,7 +924,7 @@
          pool_size = 64;
          credit_delay_max = 0;
        end
-@@ -2398,11 +3110,22 @@
+@@ -2398,11 +3111,22 @@
      @(posedge clk_core);
      #(core_period * 0.4);
      reset_both($sformatf("reset before %s", name));
@@ -946,7 +947,7 @@
    // main sequence
    initial begin
      int eager;
-@@ -2427,6 +3150,8 @@
+@@ -2427,6 +3151,8 @@
      background_index = 0;
      for (int i = 0; i < 5; i++)
        counter_last[i] = '0;
@@ -955,7 +956,7 @@
  
      xbar_credits = 0;
      slice_resp_credits = 0;
-@@ -2473,6 +3198,7 @@
+@@ -2473,6 +3199,7 @@
      ring_queue.delete();
      ring_returns.delete();
      ring_return_cycles.delete();
@@ -963,7 +964,7 @@
      sent_history.delete();
      answered_history.delete();
      sent_history.push_back(0);
-@@ -2536,6 +3262,18 @@
+@@ -2536,6 +3263,18 @@
        "interleave": test_interleave();
        "in_order": test_in_order();
        "clear": test_clear();

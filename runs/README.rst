@@ -96,6 +96,8 @@ release-3   4cd7940  release ECO     +32.8           0       +36.4 / +12.4      
 release-3   4cd7940  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
 release-3   4cd7940  release B0      +32.8           0       +35.1 / +11.4            0    58,416  54.2%
 release-3   4cd7940  release B0 1g   +28.5           0       +30.3 / +9.4             0    50,201  53.5%
+b0-so-3     3da598f  B0 sign-off     +32.8           0       +35.1 / +11.4            0    58,416  54.2%
+b0-1g-so-3  3da598f  B0 sign-off     +28.5           0       +30.3 / +9.4             0    50,201  53.5%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -124,7 +126,8 @@ gave SIGNOFF PASS, 29 passed, with all 17 recorded figures matched, and every ow
 B0-1 to b0-7 and b0-1g-1 to b0-1g-6 are ``make b0-eco`` and ``make b0-eco-1g``, revision B0's functional ECO
 on eco-3 and 1g-6, and b0-so-1, b0-1g-so-1, b0-so-2 and b0-1g-so-2 their sign-offs (`Revision B0`_). Their
 slacks are the ECO's own final figures on OpenROAD's extraction of the DEF, and the sign-off runs' are
-sign-off's. B0-so-2 and b0-1g-so-2 ran with ``--record`` and gave SIGNOFF PASS, 29 passed each.
+sign-off's. B0-so-2 and b0-1g-so-2 ran with ``--record`` and gave SIGNOFF PASS, 29 passed each. B0-so-3 and b0-1g-so-3 are ``make b0-signoff`` and ``b0-signoff-1g`` on the same layouts after the bench's five new
+sequences: SIGNOFF PASS, 30 passed each, every figure as before.
 
 Eco-1 is ``make eco`` on route-7 with the late kit, and eco-so-1 is the ECO's
 sign-off on the late kit. Both are recorded in `Late kit and ECO`_. Eco-1 changed no instance, and eco-so-1

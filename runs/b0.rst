@@ -34,7 +34,7 @@ marks_ring_reset    4       32 ring cycles after the ring reset: reads 00000000,
 ring                19      eight misses to bank 1: reads 00000000, expected 00000100
 ==================  ======  ===========================================================================
 
-On the B0 RTL all twelve runs pass (the eleven of A0 and ``+test=marks``, which runs the six sequences), in
+On the B0 RTL all twelve runs pass (the eleven of A0 and ``+test=marks``, which ran six sequences at first), in
 3.3 s of simulation. The held bursts read 16, 13, 10 and 15 in banks 0 to 3, which is 8 queue entries plus the
 bank's requests in the input FIFO. Mutants on B0 caught 27 of 30 over all modules and 19 of 20 in control, with
 the survivors of A0 (run record "Bench, mutants and coverage"), and coverage reached 657 of 657 lines and 216 of 216 branches
@@ -71,7 +71,53 @@ failing on copies of the RTL with either synchronized reset level held high::
     rst_core_n held low for 3 clk_ring cycles must reset the ring node's half of the copy loops, at the clk_ring
     edge at 27235.920 ns: cfg_req 1 snap_ack 0
 
-The other survivors of the extra draws have no better test yet.
+The B0 bench then gained five sequences in ``+test=marks`` for the other survivors (3da598f, described in the
+specification's Verification section), and the draws were run again on it (lc-seed2 and lc-seed4 at 755eaf1,
+b0-seed3 and b0-seed5 at 3da598f, b0-so-3 for the default draw):
+
+=================================================  ==========================================================
+survivor                                           outcome
+=================================================  ==========================================================
+write buffer release one-hot bit 20 inverted (2)   caught by ``write_buffer_held``: 28 entries held, then
+                                                   new writes take the entries that bank 1 released
+queue 1 dependency bit 6 stuck at 0 (4)            caught by ``queue_dependency``: 8 memory reads, expected 7
+return buffer second free slot stuck at 0 (4, 5)   caught by ``return_slots``: 64 admissions took 81 cycles
+age matrix bit older[347] stuck at 0 (3)           caught by ``wake_pairs``: two grants in one cycle, the
+                                                   reads merged, then a hang
+write buffer second_free logic (5, two)            no port shows it: only entries 53 and 57 take that step,
+                                                   and with at most 40 entries in use and the lowest free
+                                                   entry always taken, neither is reached
+write buffer release one-hot bit 37 stuck at 0     no port shows it: one entry leaks, and 41 of 64 entries
+(3)                                                are never all in use
+bank 3 s3_wait_fill reset lost (5)                 no port shows it: the flag loads 0 at the next edge, while
+                                                   the reset synchronizer still holds every consumer in reset
+snap_ack and cfg_ack stuck at 1 in the copy        no port shows it: the copy is taken during half of the
+capture (2, 4)                                     handshake instead of once, so values arrive whole and no
+                                                   later than before, within the 16 ring cycles allowed
+queue payload gate and tag macro clocks inverted,  not shown in zero-delay simulation, and counter bits above
+hit count bit 23, conflict count bit 27            what a short run reaches
+ring node's core reset level stuck at 1 (5)        checked by ``make b0-loop-reset`` outside the mutant count
+=================================================  ==========================================================
+
+The "no port shows it" rows were found by reading the RTL and are not proved. The draws now read:
+
+=======  ==============  ==============  ==============  =============  ======================================
+draw     all, before     all, after      control, after  lines and      survivors after
+                                                         branches
+=======  ==============  ==============  ==============  =============  ======================================
+default  27 or 26 of 30  26 of 30        19 of 20        100% / 100%    8, 16, 30, 112 (A0's) and 0 (see
+                                                                        below)
+2        28 of 30        29 of 30        19 of 20        100% / 100%    24 (clock), 100 (snap_ack)
+3        27 of 30        28 of 30        20 of 20        100% / 100%    6 (bit 37), 12 (clock)
+4        28 of 30        29 of 30        20 of 20        100% / 100%    2 (cfg_ack)
+5        26 of 30        26 of 30        19 of 20        100% / 100%    4, 21 (second_free), 7 (bit 27), 12
+                                                                        (core reset level), 93 (s3_wait_fill)
+=======  ==============  ==============  ==============  =============  ======================================
+
+Mutant 0 of the default draw (bit 4 of the memory interface's room sum inverted) is equivalent when its proof
+finishes within the minute that the mutant check gives it. In the ``--only`` runs it did, and the draw read 27
+of 30. In the whole sign-offs b0-so-2 and b0-so-3, run two at a time, it did not, and the draw read 26 of 30,
+exactly the bar. The twelve runs take 2.3 to 3.2 s of simulation.
 
 The reference model gained the ring registers with a revision switch (A0 reads register 5 as 0) and the
 demand marks in its throughput model, with seven new tests. All 21 model tests pass.
@@ -249,3 +295,14 @@ A0's LEF. The hand-off views of both layouts were written by ``make b0-handoff``
 
 b0-7's final DEF has the MD5 sum 17f47dc0 and b0-1g-6's bfd91e09. The release clone of release 1.2 rebuilt both
 byte for byte with A0's three layouts (Releases).
+
+After the bench's five new sequences, b0-so-3 and b0-1g-so-3 ran ``make b0-signoff`` and ``b0-signoff-1g`` (7
+cores each, side by side) at 3da598f on the same layouts, which ``make b0-eco`` and ``b0-eco-1g`` left byte for
+byte. Both gave SIGNOFF PASS with 30 checks passed, the record check among them (18 of 18 figures within 2% of
+runs/signoff.csv), and every figure of the table above is unchanged. The bench passed 16 of 16 items on the RTL
+and gatesim 24 of 24 on both netlists, mutants 26 of 30 and 19 of 20 (mutant 0 undecided, as above),
+coverage 100% of lines and branches. The own checks passed again::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fennec_l2s_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fennec_l2s_1g_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -37,7 +37,11 @@ project's own checks), the hand-off views of all five layouts with the LEF compa
 signoff` passed every level, and the five release runs gave SIGNOFF PASS (29, 30, 30, 30 and 30 checks
 passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). Release 1.1 was commit 3582b4f
 (release-2) and release 1.0 commit 5353872 (release-1). The commits after 4cd7940 change only the documents,
-runs/ and the tools README.
+runs/ and the tools README, except these, which add checks and leave every layout as it was: the net-change
+counts and the whole worst memory-side output path in B0's path classes (5e915ec), the copy loops' reset check
+(cb79079) and the CI space check (03e7762), both in CI, and five more sequences in B0's bench (755eaf1). B0's
+two levels were signed off again on the new bench (b0-so-3 and b0-1g-so-3 at 3da598f, SIGNOFF PASS, 30 passed
+each).
 
 ## Targets and results
 
@@ -141,11 +145,14 @@ Closed:
 - Revision B0, the queue demand marks of ring register 5 ([runs/b0.rst](runs/b0.rst)): specified in the
   interface and the specification, reviewed (B-1 to B-5) with the later findings B-6 to B-9; the RTL and bench
   changes as patches in `eco/b0` on copies of the released sources, which stay byte for byte; the bench's new
-  runs failed on A0's RTL and pass on B0's, mutants 27 of 30 and 19 of 20, 657 of 657 lines and 216 of 216
-  branches; the reference model with the register; one ECO script carried B0 into eco-3 and 1g-6 with every
+  runs failed on A0's RTL and pass on B0's, mutants 26 of 30 and 19 of 20 in the sign-off (27 of 30 when the
+  proof of the equivalent mutant 0 finishes in its minute), 657 of 657 lines and 216 of 216 branches; five more
+  sequences that catch five survivors of four further mutant draws, and a check of the copy loops' reset rule
+  (`make b0-loop-reset`); the reference model with the register; one ECO script carried B0 into eco-3 and 1g-6 with every
   start cell, macro, pin and strap in place (599 and 603 cells added, 92 and 95 removed, none moved or resized);
   every new path class above +10 ps at the ECO's placement and the room flag, select loop and crossbar input
-  classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each)
+  classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each, and b0-so-3 and
+  b0-1g-so-3 on the final bench, 30 passed each)
   with their own checks and hand-off views; B0's bench, mutants and coverage in CI.
 - The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
   `b0-net-changes-1g`): 32,082 in eco-3, 1,046 in b0-7 and 1,167 in b0-1g-6, the frozen check's figures. The
@@ -180,9 +187,12 @@ Open:
   in the pipeline model (the bench does it), and the clear sequence at clock periods other than 1,250 ps.
 - The SRAM timing and power views are typical only, as the kit ships them, and the hand-off Liberty views
   carry that into every corner.
-- Revision B0: one mutant of A0 logic from a fifth mutant draw (the ring node's core-reset synchronizer stuck at
-  1) survives and may be equivalent at the ports; the short-burst check reads a range (4 to 8), and marks in
-  random traffic are checked against an upper bound only; the bench is at sign-off's limit of twelve runs. The
+- Revision B0: the default mutant draw meets the bar of 26 of 30 exactly when the proof of its equivalent mutant 0
+  does not finish in time, as in both whole sign-offs. Of the further draws' survivors in A0 logic, seven are
+  judged by reading the RTL to show at no port (listed with reasons in [runs/b0.rst](runs/b0.rst)), which was not
+  proved, and the ring node's core reset level is caught only by `make b0-loop-reset`, outside the mutant
+  count. The short-burst check reads a range (4 to 8), and marks in random traffic are checked against an
+  upper bound only; the bench is at sign-off's limit of twelve runs. The
   grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left) to the reset tap's load on the core reset
   synchronizer, which was left in place. The
   leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.

@@ -188,7 +188,7 @@ Open:
 - The SRAM timing and power views are typical only, as the kit ships them, and the hand-off Liberty views
   carry that into every corner.
 - Revision B0: the default mutant draw meets the bar of 26 of 30 exactly when the proof of its equivalent mutant 0
-  does not finish in time, as in both whole sign-offs. Of the further draws' survivors in A0 logic, seven are
+  does not finish in time, as in both whole sign-offs. Of the further draws' survivors in A0 logic, six are
   judged by reading the RTL to show at no port (listed with reasons in [runs/b0.rst](runs/b0.rst)), which was not
   proved, and the ring node's core reset level is caught only by `make b0-loop-reset`, outside the mutant
   count. The short-burst check reads a range (4 to 8), and marks in random traffic are checked against an

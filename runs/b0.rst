@@ -65,7 +65,7 @@ reset. Within the clock and reset rules no port shows it, since the stale copy t
 before the credits return. The interface states the rule (section Resets), and ``make b0-loop-reset`` now checks
 it by a top that wraps the ``marks``, ``core_reset`` and ``ring`` runs of the B0 bench and reads the four loop
 toggles. The sign-off bench may not reach inside the design, so this check stands outside the mutant count.
-It passes on B0 (15 and 175 checks of the two halves in ``marks``), and ``make b0-bench-cases`` shows it
+It passes on B0 (25 and 282 checks of the two halves in ``marks`` with the bench's final sequences), and ``make b0-bench-cases`` shows it
 failing on copies of the RTL with either synchronized reset level held high::
 
     rst_core_n held low for 3 clk_ring cycles must reset the ring node's half of the copy loops, at the clk_ring

@@ -452,14 +452,15 @@ unchanged apart from the node count.
      - control
      - [0] counter enable, [1] counter clear (writing 1 sets the three
        counters, and from revision B0 the marks, to 0 once, reads as 0),
-       [2] in-order issue, [15:8]
+       [2] in-order issue, [3] error clear (revision B1; writing 1 clears
+       status [1] once, reads as 0; revisions A0 and B0 ignore it), [15:8]
        allocation way mask (0 allows every way)
      - 0x0000_0001
      - read and write
    * - 1
      - status
      - [0] init done (the tag sweep has finished), [1] sticky fill-id error
-       (cleared only by a core reset)
+       (cleared by a core reset, and from revision B1 by the error clear)
      - 0
      - read only
    * - 2
@@ -559,6 +560,49 @@ woken again, is never held back by the bit, because an older entry may be
 waiting for a lock that only its replay clears. The bit may be changed at any
 time, in traffic too.
 
+Error clear
+-----------
+
+Control bit 3 exists from revision B1 on. It lets software clear a reported
+fill-id error without a core reset, which would drop every request in flight.
+It is a command of its own, so the counter clear never clears the error bit
+and the error clear never restarts the counters or the marks.
+
+A control write with bit 3 set is an error clear. The node holds it until a
+copy of the control register carries it to the core, in the same way as the
+counter clear, and a write of 0 to bit 3 never cancels a held command. Error
+clears that reach the node before the first of them is carried give one
+clear. Bit 3 reads as 0. A write that sets bits 1 and 3 together gives both
+commands, and both act at the same edge.
+
+The error clear acts at exactly one rising edge of ``clk_core``: the edge
+after the one at which the core takes the copy that carries it, which is the
+edge at which a counter clear carried by that copy would act. That edge comes
+between 1 and 16 ring cycles after the write packet leaves the node. Status
+[1] is 0 after the edge unless a fill was dropped in the cycle that the edge
+ends. A fill dropped in that cycle sets the bit, so the bit reads 1 after
+the edge, and a fill dropped in any later cycle sets it as before. An error
+found at or after the clear's edge is therefore never lost, while an error
+found after the snapshot that a read returned and before the clear's edge is
+cleared without having been read.
+
+A ring read of status that leaves the node at most 3 ring cycles after the
+error clear packet returns the bit from before the clear. A read that leaves
+it 32 or more ring cycles after the packet returns the bit from after the
+clear's edge. A read in between may return either. Software that clears an
+error therefore waits 32 ring cycles before it reads status again.
+
+The counter clear leaves status [1] as it is. A ring reset alone also leaves
+it as it is, and drops an error clear that the core has not yet taken, both
+one held in the node and one in a copy on its way. A clear whose copy the
+core took before the ring reset reached the core's half of the copy loop (at
+most four ``clk_core`` cycles after ``rst_ring_n`` falls) may still act. A
+core reset alone sets the bit to 0 and drops a copy on its way. An error
+clear still held in the node is kept and is carried by the first copy after
+the release, so it acts at that copy's edge, and a fill dropped between the
+release and that edge is cleared unread. Revisions A0 and B0 ignore bit 3, so
+in them only a core reset clears the error bit.
+
 
 Resets
 ======
@@ -641,6 +685,8 @@ Where requests meet
    * - a clear command and a later control write
      - the clear is carried to the core and applied once, whatever the later
        write holds in bit 1
+   * - an error clear and a fill dropped at its edge (revision B1)
+     - the fill sets status [1], so the bit reads 1 after the clear
    * - the in-order issue bit and an entry issued before
      - the entry replays when it is woken, even with older entries valid
    * - a reset and a transfer

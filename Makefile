@@ -20,6 +20,7 @@ include mk/grade_1g.mk
 include mk/b0.mk
 include mk/b0_signoff.mk
 include mk/b1.mk
+include mk/b1_signoff.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 

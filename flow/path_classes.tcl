@@ -1,7 +1,12 @@
 source [file dirname [info script]]/config.tcl
 
-# setup slack by path class, at the slow corner, on one stage's database
+# setup slack by path class, at the slow corner, on one stage's database, or hold slack at the fast corner
 set stage $::env(STAGE)
+set delay max
+if {[info exists ::env(CLASS_DELAY)] && $::env(CLASS_DELAY) eq "min"} {
+    set delay min
+    set liberty_files $fast_liberty_files
+}
 # a layout on the late kit is timed with its Liberty and layer RC
 if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
     source [file dirname [info script]]/../eco/kit_liberty.tcl
@@ -60,7 +65,7 @@ proc register_bits {base low high} {
     if {[llength $cells] != $high - $low + 1} { error "path classes: [llength $cells] registers of $base, bits $low to $high" }
     return $cells
 }
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B0"} {
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {B0 B1}} {
     lappend classes \
         demand_counters [list -to [register_bits u_req_in.demand 0 19]] \
         marks [list -to [register_bits u_counters.mark 0 19]] \
@@ -68,14 +73,21 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B0"} {
         shadow_marks [list -to [register_bits u_ring_node.shadow 98 117]] \
         read_multiplexer [list -to [register_bits u_ring_node.ring_out_data 0 19]]
 }
+# revision B1's changed registers: the error bit and the spare flops that the ECO clocked
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B1"} {
+    lappend classes \
+        error_bit [list -to [registers u_counters.fill_error_seen*]] \
+        spare_flops [list -to [registers spare_*]]
+}
 foreach {class arguments} $classes {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$arguments]
     if {[llength $paths] == 0} { error "path classes: no path in class $class" }
     set path [lindex $paths 0]
     set points [get_property $path points]
     set start [get_full_name [get_property [lindex $points 0] pin]]
     set end [get_full_name [get_property [lindex $points end] pin]]
-    puts [format "classes %s %s slack %.1f levels %d from %s to %s" $stage $class [get_property $path slack] \
+    puts [format "classes %s%s %s slack %.1f levels %d from %s to %s" $stage [expr {$delay eq "min" ? " hold" : ""}] \
+        $class [get_property $path slack] \
         [expr {[llength $points] / 2}] $start $end]
 
     # the whole worst path of the classes that CLASS_DETAIL names

@@ -59,3 +59,53 @@ endef
 
 $(eval $(call b1_synth_rules,$(B1),$(FUNC_SDC)))
 $(eval $(call b1_synth_rules,$(B1_1G),constraints/fennec_l2s_1g_func.sdc))
+
+# the metal-only ECO of each grade's B0 layout with spares
+B1_ECO := build/b1_eco
+B1_ECO_1G := build/b1_eco_1g
+B1_THREADS ?= 4
+B1_LAYERS := M1-M4
+B1_LOWER_LAYERS := M1 M2 M3 M4 V1 V2 V3
+B1_SPARE_LIBERTY = $(sort $(filter-out %SLVT_SS_nldm_2%,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)))
+B1_LIBERTY = $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+
+include tools/b1.mk
+
+.PHONY: b1-eco b1-eco-1g
+
+b1-eco: $(B1_ECO)/final.gds
+b1-eco-1g: $(B1_ECO_1G)/final.gds
+
+# $(1) build folder, $(2) base folder, $(3) B0 synthesis folder, $(4) B1 synthesis folder, $(5) constraints,
+# $(6) grade settings
+define b1_eco_rules
+$(1)/eco.stamp: $(2)/final.def $(3)/fennec_l2s.v $(4)/fennec_l2s.v eco/b1_patch.py eco/b1_patch_tcl.py eco/b1_eco.tcl \
+  eco/b1_route.tcl eco/b1_splice.py eco/b1_finish.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
+  flow/extract.tcl $(5) $(6) $(KIT)/inputs.sha256 tools/b1.mk $(LAYOUT_HOOKS) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# the patch: changed and new registers by next state, their data in nets of the base, mapped onto spare types
+$(1)/patch/patch.tcl: $(1)/eco.stamp
+	rm -rf $(1)/patch && mkdir -p $(1)/patch
+	eco/b1_patch.py --old $(3)/fennec_l2s.v --new $(4)/fennec_l2s.v --base $(2)/final.v --base-def $(2)/final.def --lower-layers "$(B1_LOWER_LAYERS)" --liberty $(B1_LIBERTY) --out $(1)/patch
+	sed -n 's/^    - spare_[^ ]* \([A-Za-z0-9_]*\) .*/\1/p' $(2)/final.def | grep -v '^TIE' | sort -u > $(1)/patch/spare_types.txt
+	test -s $(1)/patch/spare_types.txt || { echo "b1: the base has no spare cells"; exit 1; }
+	$$(call run_b1_patch_synthesis,$(1)/patch,$(1)/patch/spare_types.txt)
+	eco/b1_patch_tcl.py --patch $(1)/patch/patch_mapped.v --registers $(1)/patch/registers.txt \
+	  --spare-types $(1)/patch/spare_types.txt --out $$@
+
+$(1)/final.def: $(1)/patch/patch.tcl
+	$$(call run_b1_eco,$(1),$(2)/final.odb,$(5),$(6))
+	eco/b1_splice.py --patched $(1)/patched.def --routed $(1)/routed_touched.def --touched $(1)/touched.txt --out $$@
+	$$(call run_b1_finish,$(1),$(2)/final.odb,$(5),$(6))
+
+$(1)/final.gds: $(1)/final.def flow/stream.py
+	$$(call run_stream,$(1)/final.def,$$@)
+endef
+
+$(eval $(call b1_eco_rules,$(B1_ECO),$(B0_ECO),$(B0)/synth,$(B1)/synth,$(FUNC_SDC),))
+$(B1_ECO_1G)/final.gds: STREAM_FLAVOURS = L R SL
+$(eval $(call b1_eco_rules,$(B1_ECO_1G),$(B0_ECO_1G),$(B0_1G)/synth,$(B1_1G)/synth,constraints/fennec_l2s_1g_func.sdc,flow/grade_1g.tcl))

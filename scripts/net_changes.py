@@ -82,6 +82,17 @@ def main():
     lines += [f"rewired {name}" for name in rewired]
     summary = [f"nets added {len(added)}", f"nets removed {len(removed)}", f"nets rewired {len(rewired)}",
                f"nets changed {len(added) + len(removed) + len(rewired)}"]
+    # layers whose shapes changed, a via counted on its cut layer
+    layers = {}
+    for name in added + removed + rewired:
+        for shape in start.get(name, frozenset()) ^ final.get(name, frozenset()):
+            words = shape.split()
+            via = next((word for word in words[1:] if re.fullmatch(r"VIA(\d)(\d)", word)), None)
+            layer = f"V{via[3]}" if via else words[0]
+            if not via and any(re.fullmatch(r"via\S*|VIA\S*", word) for word in words[1:]):
+                layer = words[0] + "+via"
+            layers[layer] = layers.get(layer, 0) + 1
+    summary.append("layers changed " + (" ".join(f"{layer}:{count}" for layer, count in sorted(layers.items())) or "none"))
     if args.changes:
         listed = read_listed(args.changes)
         changed = {name.replace("\\", "") for name in added + rewired}

@@ -563,6 +563,9 @@ set rc_rules $kit_dir/rcx_patterns.rules
 source $::env(ROUTED_REPAIR_TCL)
 foreach net $held { $net setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
+write_db $build_dir/repaired.odb
+
+source [file dirname [info script]]/b0_spares.tcl
 filler_placement $fill_cells
 global_connect
 

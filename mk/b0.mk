@@ -79,7 +79,7 @@ b0-layout-equivalence-1g: $(B0_ECO_1G)/layout_equivalence/passed
 
 # $(1) build folder, $(2) start database, $(3) B0 synthesis folder, $(4) constraints, $(5) grade settings
 define b0_eco_rules
-$(1)/eco.stamp: $(2) $(3)/fennec_l2s.v eco/b0/registers.txt eco/b0_cones.py eco/b0_eco.tcl eco/kit_liberty.tcl \
+$(1)/eco.stamp: $(2) $(3)/fennec_l2s.v eco/b0/registers.txt eco/b0_cones.py eco/b0_eco.tcl eco/b0_spares.tcl eco/b0/spares.txt eco/kit_liberty.tcl \
   flow/config.tcl flow/report.tcl flow/extract.tcl $(4) $(5) $(KIT)/inputs.sha256 $(KIT)/dont_use.txt tools/b0.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new

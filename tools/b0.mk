@@ -3,7 +3,7 @@
 define run_b0_eco
 BUILD_DIR=$(1) NETLIST=$(3) FUNC_SDC=$(4) KIT_DIR=$(KIT) ECO_START=$(2) CONES_TCL=$(1)/cones.tcl GRADE_TCL=$(5) $(HOOK_ENV) \
   laypnr -exit eco/b0_eco.tcl > $(1)/b0_eco.log 2>&1 || (tail -20 $(1)/b0_eco.log; exit 1)
-grep -E '^b0 |^(b0_placed|b0_routed|final) (setup|hold|wns|tns|cells)' $(1)/b0_eco.log
+grep -E '^b0 |^spares |^(b0_placed|b0_routed|final) (setup|hold|wns|tns|cells)' $(1)/b0_eco.log
 endef
 
 # hand-off views of a B0 layout, with the late kit's Liberty, each corner in a session of its own

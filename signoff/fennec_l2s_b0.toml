@@ -29,15 +29,15 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the new flops and the removed gates are listed by name in the included exceptions
-reason = "revision B0 is a functional ECO on eco-3's routed database: start cells, macros, pins and the clock tree stay, new cells go to free sites"
+# the new flops, the spare flops and the removed gates are listed by name in the included exceptions
+reason = "revision B0 is a functional ECO on eco-3's routed database: start cells, macros, pins and the clock tree stay, new cells and the spare groups go to free sites"
 
-# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells, about a hundred
-# gates of the old read multiplexer removed, and no start cell moved or resized
+# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells with the 845
+# spare cells on top, about a hundred gates of the old read multiplexer removed, and no start cell moved or resized
 [[goal]]
 figure = "cells_added"
-min = 400
-max = 700
+min = 1245
+max = 1545
 
 [[goal]]
 figure = "cells_removed"

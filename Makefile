@@ -19,6 +19,7 @@ include mk/eco.mk
 include mk/grade_1g.mk
 include mk/b0.mk
 include mk/b0_signoff.mk
+include mk/b0_spares.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 

@@ -1,0 +1,2 @@
+# the clock pin of one spare flop cut from its tie net
+s/ ( spare_g5_flop1 CLK )//

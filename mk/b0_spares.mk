@@ -58,3 +58,11 @@ digest-cases: $(B0_ECO)/final.def
 	@$(call edit_awk,$(B0_ECO)/final.def,tests/cases/digest_cell_moved.awk,$(CASES)/cell_moved.def)
 	@$(call expect_failure,cell_moved,scripts/base_digest.py --def $(CASES)/cell_moved.def --compare $(B0_DIGEST),first difference at hold16454: .* 178686 96930 FS. in the digest)
 	@echo "digest-cases: PASS (the moved cell failed the comparison)"
+
+# the 800 MHz B0 layout with its spare groups highlighted
+doc/images/fennec_l2s_b0_spares.png: $(B0_ECO)/final.def flow/highlight_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(B0_ECO)/spares.png HIGHLIGHT='spare_*' openroad -gui -exit -no_init \
+	  -threads $(THREADS) flow/highlight_image.tcl > $(B0_ECO)/spares_image.log 2>&1 || (tail -20 $(B0_ECO)/spares_image.log; exit 1)
+	grep '^highlight image:' $(B0_ECO)/spares_image.log
+	cp $(B0_ECO)/spares.png $@

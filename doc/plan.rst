@@ -517,6 +517,31 @@ bottom edges, which leaves a 44 um horizontal gap between them for the shared
 buses and the ring node. The shared buses reach the centre through this gap
 and over the inner data macros on M6, since the macros block only M1 to M4.
 
+The shared buses' repeaters gather in two bands of rows along the edges of
+the horizontal gap, just clear of the bank rows' halos. Rows are numbered
+from the core's bottom row (row 0 at y = 2.16 um), and each band is taken
+from the placed database: a row of the gap is a repeater row when it holds
+more than three times the gap's median count of buffers outside the clock
+tree, repeater rows up to three rows apart form one band, and the band takes
+one more row at each end. No spare cell is placed in a band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - band
+     - rows, 800 MHz
+     - rows, 1 GHz grade
+     - y (um)
+   * - south bus band
+     - 314 to 319
+     - 314 to 319
+     - 86.94 to 88.56
+   * - north bus band
+     - 461 to 466
+     - 453 to 466
+     - 126.63 (grade 124.47) to 128.25
+
 The bank channels take all the width that the 66 um centre leaves, 69.2 um
 each. Narrower channels of 60 um were placed and globally routed with the
 centre widened to 84.6 um, with the register-file groups split apart, and
@@ -1376,6 +1401,96 @@ the same clock-gate group (the ungated core clock, the snapshot gate or the
 ring clock), so no chain crosses a domain or changes the order of its gated
 groups. The scan shift simulation runs through all 16 chains of each B0
 netlist.
+
+Spare cells
+-----------
+
+Each B0 layout carries groups of spare cells for later metal-only changes.
+A group holds the twelve cells below and one tie-low cell
+(``TIELOx1_ASAP7_75t_L``), whose output holds every input of the group,
+including the flops' clock, data, scan input and scan enable. Outputs are
+left open, so the spare flops are in no chain and no clock tree until an ECO
+uses them. Every spare is an LVT cell that the late kit allows, and the flops
+are the design's register type. The types are listed in
+``eco/b0/spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - type
+     - cell
+     - name in group 12
+   * - inverters
+     - ``INVx1``, ``INVx2``
+     - ``spare_g12_inv1``, ``spare_g12_inv2``
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - ``spare_g12_buf2``, ``spare_g12_buf4``
+   * - gates
+     - ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``,
+       ``AOI22xp5``, ``XOR2xp5``
+     - ``spare_g12_nand2`` and so on
+   * - scan flops
+     - two ``SDFHx1``
+     - ``spare_g12_flop1``, ``spare_g12_flop2``
+   * - tie
+     - ``TIELOx1``, on net ``spare_g12_tie_net``
+     - ``spare_g12_tie``
+
+No point of the placed rows may lie more than 25 um from the centre of a
+group (the mean of its cells' centres), and no point of a doubled region
+more than 25/sqrt(2) = 17.7 um. The doubled regions are found on the placed
+database from the cells of their units, each spanning the 5th to 95th
+percentile of its cells' places in x and y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - doubled region
+     - cells
+   * - counters and ring node
+     - ``u_counters``, ``u_ring_node``
+   * - input FIFO and admission
+     - ``u_req_in``, without the port registers
+   * - age matrix and select
+     - ``u_select``
+   * - return buffer control
+     - ``u_return_buffer``, without its macros and the data registers
+       ``resp_data`` and ``t4_data``
+
+Group centres are planned at least 3 um from the macros' halos, the
+pin-edge keep-outs and the bus repeater bands (Floorplan and clocking), and
+no spare cell may lie inside them. The rest of the horizontal gap and the
+centre column is open to groups. The number of groups follows from a greedy
+covering of the rows sampled on a 2 um grid, planned 2 um inside each
+radius, which leaves room for the cells' moves in legalisation. It gives 65
+groups (845 cells, 1.45% of the placed cells) at 800 MHz and 63 groups (819
+cells, 1.63%) in the 1 GHz grade. Spares go into free sites with every
+other cell locked, and the pin-edge strips and bands are held by hard
+blockages while the legaliser runs.
+
+The spares enter each layout in a stage of their own
+(``eco/b0_spares.tcl``), after the ECO's routed repair and before fill. The
+ECO writes its database before the stage (``repaired.odb``), and that
+database equals the layout of the ECO without spares at the same point. The
+stage routes the tie nets incrementally on the ECO's signal layers.
+
+``make b0-spares-check`` and ``b0-spares-check-1g`` read each final DEF
+and fail on a point over its bound (sampled on a 1 um grid), an incomplete
+group, a cell of another type, flavour or a banned drive, a spare input off
+its group's tie net, a connected output, or a spare in a halo, keep-out or
+band. The frozen exceptions list the spare flops, which the clock-tree
+comparison counts as added although their clocks are tied, and the goal on
+cells added is the marks' 400 to 700 plus the layout's spare count.
+
+Each B0 base of release 1.3 has a committed digest of every instance's
+master, place and orientation, fill included (``eco/b0/base_800.digest.gz``
+and ``eco/b0/base_1g.digest.gz``, written by ``make b0-digest``). B1 starts
+from a rebuilt B0 layout only if ``make b0-digest-compare`` (or
+``b0-digest-compare-1g``) finds it equal to the digest. The comparison stops
+at the first differing instance.
 
 Source and layouts
 ------------------

@@ -147,6 +147,8 @@ check-cases: $(CHECKS)/cells/models.f
 	@$(call expect_failure,chain_broken,scripts/check_floorplan --def $(CASES)/placed.def --netlist $(CASES)/chain_broken.v,^scan chains .*FAIL)
 	@$(call edit,$(CASES)/placed.v,tests/cases/chain_clock_mixed.sed,$(CASES)/chain_clock_mixed.v)
 	@$(call expect_failure,chain_clock_mixed,scripts/check_floorplan --def $(CASES)/placed.def --netlist $(CASES)/chain_clock_mixed.v,^chain clocks .*FAIL)
+	@$(call edit,$(CASES)/placed.v,tests/cases/chain_spare_flop.sed,$(CASES)/chain_spare_flop.v)
+	@$(call expect_failure,chain_spare_flop,scripts/check_floorplan --def $(CASES)/placed.def --netlist $(CASES)/chain_spare_flop.v,^spare flops .*FAIL)
 	@tests/cases/chain_ends_first_stage.sh $(CASES)/placed.v $(CASES)/chain_ends_first_stage.v
 	@! cmp -s $(CASES)/placed.v $(CASES)/chain_ends_first_stage.v
 	@$(call expect_failure,chain_ends_first_stage,scripts/check_floorplan --def $(CASES)/placed.def --netlist $(CASES)/chain_ends_first_stage.v,^chain ends .*FAIL)

@@ -98,6 +98,10 @@ release-3   4cd7940  release B0      +32.8           0       +35.1 / +11.4      
 release-3   4cd7940  release B0 1g   +28.5           0       +30.3 / +9.4             0    50,201  53.5%
 b0-so-3     3da598f  B0 sign-off     +32.8           0       +35.1 / +11.4            0    58,416  54.2%
 b0-1g-so-3  3da598f  B0 sign-off     +28.5           0       +30.3 / +9.4             0    50,201  53.5%
+b0-8        da0268d  B0 with spares  +32.5           0       +35.1 / +11.3            0    59,261
+b0-1g-7     da0268d  B0 with spares  +29.5           0       +30.8 / +9.0             0    51,020
+b0-so-4     e42cbc5  B0 sign-off     +32.5           0       +35.1 / +11.4            0    59,261  54.4%
+b0-1g-so-4  e42cbc5  B0 sign-off     +29.6           0       +31.4 / +9.4             0    51,020  53.6%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -188,7 +192,8 @@ Records
   cells by class, the port reference register and the grade's sign-off.
 - Power grid of the 1 GHz grade (grid_1g.rst): where the drop was and the register files' own M7 straps.
 - Revision B0 (b0.rst): the bench run on A0's RTL that justified the RTL patch, the B0 bench, mutants and
-  coverage, the ECO's runs on eco-3 and 1g-6 with their causes and fixes, the path classes and both sign-offs.
+  coverage, the ECO's runs on eco-3 and 1g-6 with their causes and fixes, the path classes and both sign-offs,
+  and the spare cell groups of both B0 layouts with their sign-off.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst

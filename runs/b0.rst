@@ -306,3 +306,118 @@ coverage 100% of lines and branches. The own checks passed again::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS fennec_l2s_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS fennec_l2s_1g_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Spare cells
+-----------
+
+Both B0 layouts now carry groups of spare cells (specification, section Revision B0, Spare cells), placed by
+``eco/b0_spares.tcl`` after the ECO's routed repair and before fill. b0-8 and b0-1g-7 were built by ``make
+b0-eco`` and ``b0-eco-1g`` at da0268d (4 threads, under two minutes for each whole ECO). The later commits of
+this section change no input of the ECO, and the final DEFs have the MD5 sums 63936772 and 03423752. The stage
+prints its own lines (b0-8)::
+
+    spares band south rows 314 to 319, y 86.94 to 88.56 um, 340 buffers (gap median 13 a row)
+    spares band north rows 461 to 466, y 126.63 to 128.25 um, 323 buffers (gap median 13 a row)
+    spares sample points 9694 on a 2 um grid, candidate centres 6598
+    spares groups 65 cells 845 (1.45% of 58416 placed cells)
+    spares worst distance 23.3 um (bound 25.0), in the doubled regions 16.3 um (bound 17.7), largest move from a planned centre 1.3 um
+
+==================================  ==================  ==================
+figure                              b0-8                b0-1g-7
+==================================  ==================  ==================
+groups                              65                  63
+spare cells (with the ties)         845 (1.45%)         819 (1.63%)
+each type, the flops twice          65                  63
+worst distance, stage / check       23.3 / 24.0 um      23.3 / 24.1 um
+in the doubled regions              16.3 / 16.7 um      15.9 / 16.7 um
+bus repeater bands (rows)           314-319, 461-466    314-319, 453-466
+largest move from a planned centre  1.3 um              0.8 um
+==================================  ==================  ==================
+
+The stage samples on a 2 um grid and the check (``make b0-spares-check``, ``b0-spares-check-1g``) on a 1 um
+grid, which reads up to 0.8 um more. Both checks passed, with every group whole, every input tied, outputs open
+and no spare in a halo, pin-edge strip or band. The doubled regions differ between the grades, because the
+grade's placement put the input FIFO's and the return buffer's control flops elsewhere (the return buffer's
+control at y 166 to 211 um in the grade, at y 92 to 128 um at 800 MHz). The legaliser reported 9 spares of
+b0-8 moved more than 12 rows (``spare_g34_flop1`` by 9.3 um) and 2 of b0-1g-7 (3.6 um), since no site was free
+nearer, so group 34's cells lie up to 7.1 um from their centre.
+
+The B0 ECO is unchanged up to the stage. The released script with only a ``write_def`` added before fill, run
+at 4 threads, rebuilt b0-7 and b0-1g-6 byte for byte (MD5 17f47dc0 and bfd91e09), and its DEF at that point
+equals ``repaired.odb`` of b0-8 and of b0-1g-7 written as DEF (``cmp``, both grades). The ECO's own final
+figures moved by at most 0.3 ps (setup +32.5 against +32.8 ps at 800 MHz, +29.5 in the grade, hold +11.3 and
++9.0 ps at FF). The tie nets routed without a router marker, and the router also rewired 90 start nets of b0-8
+and 72 of b0-1g-7 around the new cells (1,088 and 1,169 rerouted nets by the ECO's count, against 933 and
+1,034).
+
+Two trials and a probe came first:
+
+- b0-8a (trial) stopped with ``spares: 452 sample points have no candidate centre within their radius``. They lay in
+  the channels between the tag macros and the inner data macros at the die's north and south edges, 18 um
+  wide, whose two pin-edge strips leave 10 um. A 4 um clearance on a 3 um candidate grid left no centre
+  there. The grid is now 2 um and the clearance 3 um.
+- b0-8b (trial) stopped with ``spare_g59_flop1 was legalised into a keep-out``: the legaliser moved it 4.3 um into the
+  pin-edge strip of ``u_bank1.u_data1``, because it reads the strips' soft blockages as open rows. The strips
+  and bands are now held by hard blockages while the spares are legalised, and removed after.
+- A frozen check alone on b0-8 (``--only frozen``) failed ``clock_tree: 130 changes: spare_g10_flop1
+  (added) ...``: the comparison counts the spare flops as added clock-tree cells although their clocks are tied
+  low. ``eco/b0_frozen.py`` now lists them, and ``make b0-frozen`` wrote both exceptions again.
+
+The first ``make b0-own-checks`` failed the floorplan check (``scan flops chained 11280 of 11410``), since the
+spare flops are in no chain by design. The check now counts them apart and fails a spare flop in a chain (case
+``chain_spare_flop`` in ``make check-cases``). Both own checks then passed: exceptions equal to the change
+lists (80 new flops, 130 and 126 spare flops, 92 and 95 removed cells), no banned cell, outline, pins and
+macros as the start's, scan shift through all 16 chains (839 shift cycles), floorplan (24 and 31 checks, spare
+flops 130 and 126, none in a chain), SLVT 0% and 3.7% with no SLVT register, and the LEF equal to A0's.
+
+``make spares-cases`` saw six bad layouts fail the spare check (group 30 at the ring node removed, a flop clock
+cut from its tie, a spare moved into the south band, a regular-threshold spare, a banned drive, a spare output
+on the tie net). ``make b0-digest`` wrote the digests of both bases (211,528 and 203,377 instances, sha256
+286e2578 and 9db5d756, 1.4 MB each gzipped), ``make b0-digest-compare`` and ``b0-digest-compare-1g`` found the
+rebuilt layouts equal to them, and ``make digest-cases`` stopped at ``hold16454`` moved by one site.
+``make b0-frozen-cases`` and ``make check-cases`` passed.
+
+b0-so-4 and b0-1g-so-4 ran ``signoff run signoff/fennec_l2s_b0.toml --record -j 4`` and
+``fennec_l2s_1g_b0.toml --record -j 4`` side by side on b0-8 and b0-1g-7 at e42cbc5 (56 and 57 minutes). Both
+gave SIGNOFF PASS with 28 checks passed::
+
+    PASS  frozen       7 of 7 items passed, 342 s
+    PASS  goals        8 of 8 items passed
+    figures: ... cell_area_um2=8014.8 ... power_mw=144.2 period_ns=1.25 setup_slack_ns=0.032521 hold_slack_ns=0.011375 ...
+    SIGNOFF PASS fennec_l2s_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+    figures: ... cell_area_um2=7500.1 ... power_mw=179.61 period_ns=1 setup_slack_ns=0.029644 hold_slack_ns=0.009372 ...
+    SIGNOFF PASS fennec_l2s_1g_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that records (``16 figures were written to runs/signoff.csv, not
+compared``), and the lock check found no ``../shared/lock`` beside this checkout, so the project was not
+compared with the lock in these runs. Both were counted among the 30 checks of b0-so-3.
+
+===============================  ===============  ===============  ===============  ===============
+figure                           b0-7 (b0-so-3)   b0-8 (b0-so-4)   b0-1g-6          b0-1g-7
+                                                                   (b0-1g-so-3)     (b0-1g-so-4)
+===============================  ===============  ===============  ===============  ===============
+placed cells                     58,416           59,261           50,201           51,020
+cell area (um2)                  7,915.3          8,014.8          7,403.7          7,500.1
+utilization                      54.2%            54.4%            53.5%            53.6%
+setup, worst path (ps)           +32.8            +32.5            +28.5            +29.6
+hold at FF (ps)                  +11.4            +11.4            +9.4             +9.4
+static IR drop VDD / VSS         1.61 / 1.66%     1.61 / 1.66%     1.20 / 1.16%     1.20 / 1.16%
+power at SS (mW)                 144.20           144.20           179.60           179.61
+leakage at SS (mW)               2.734            2.742            2.823            2.831
+clock pin slew at TT (ps)        39               39               38               38
+cells added / removed            599 / 92         1,444 / 92       603 / 95         1,422 / 95
+cells moved / resized            0 / 0            0 / 0            0 / 0            0 / 0
+nets rerouted, frozen check      1,046            1,213            1,167            1,306
+===============================  ===============  ===============  ===============  ===============
+
+The spares add 99.5 and 96.4 um2 of cells (1.3% of the cell area) and 7 to 8 uW of leakage, and no timed endpoint,
+since their clocks and inputs are tied. The frozen check found no change beyond the exceptions, which now name
+the spare flops, and the goals hold 1,444 and 1,422 added cells within 1,245 to 1,545 and 1,219 to 1,519 (the
+marks' 400 to 700 plus 845 and 819 spares). Mutants read 26 of 30 at 800 MHz with mutant 0 undecided again, and
+27 of 30 in the grade, which is the load-dependent verdict of the default draw's mutant 0 described above.
+runs/signoff.csv holds the new figures of both levels.
+
+Not run or open: the lock comparison (no lock beside the worktree), ``make b0-net-changes`` and the path classes
+on b0-8 and b0-1g-7 (the ECO's own setup figures moved by at most 0.3 ps), the hand-off views' use by a chip
+top, and any B1 step, which this revision only prepares.

@@ -24,6 +24,12 @@ The B0 layouts (b0-7 and b0-1g-6) add about 600 cells beside the input FIFO, the
 these two layouts. Drawn by the same script at the same scale, b0-7 could not be told from eco-3, so the B0
 layouts have no picture of their own.
 
+Both B0 layouts now also carry groups of spare cells for metal-only changes: 65 groups (845 cells) in b0-8 and 63
+(819 cells) in b0-1g-7. The picture below shows b0-8's groups over its macros, pin-edge keep-outs and empty rows,
+made by `make doc/images/fennec_l2s_b0_spares.png`.
+
+![spare cell groups of the 800 MHz B0 layout](doc/images/fennec_l2s_b0_spares.png)
+
 ## Release
 
 This is release 1.2 of Fennec-L2S, at commit 4cd7940. It adds revision B0, the queue demand marks of ring
@@ -41,7 +47,9 @@ runs/ and the tools README, except these, which add checks and leave every layou
 counts and the whole worst memory-side output path in B0's path classes (5e915ec), the copy loops' reset check
 (cb79079) and the CI space check (03e7762), both in CI, and five more sequences in B0's bench (755eaf1). B0's
 two levels were signed off again on the new bench (b0-so-3 and b0-1g-so-3 at 3da598f, SIGNOFF PASS, 30 passed
-each).
+each). The spare cell groups, from 6ac8fa5 on, change both B0 layouts (b0-8 and b0-1g-7, signed off
+as b0-so-4 and b0-1g-so-4 at e42cbc5, SIGNOFF PASS, 28 passed each); release 1.2's B0 layouts still build from
+its own commit.
 
 ## Targets and results
 
@@ -52,7 +60,7 @@ capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have t
 paths that touch a macro, the macro power and the IR drop are estimates. The 1 GHz grade is built and timed on
 the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
 specification, section 1 GHz grade). The B0 levels are timed on the late kit with their grade's targets.
-runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-2 and b0-1g-so-2.
+runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-4 and b0-1g-so-4.
 
 Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
 specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
@@ -154,6 +162,14 @@ Closed:
   classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each, and b0-so-3 and
   b0-1g-so-3 on the final bench, 30 passed each)
   with their own checks and hand-off views; B0's bench, mutants and coverage in CI.
+- Spare cells in both B0 layouts ([runs/b0.rst](runs/b0.rst), section Spare cells): a stage of their own after
+  the B0 ECO's routed repair, whose database equals the released flow's at that point; groups of twelve LVT
+  spares and a tie cell, at most 24.0 and 24.1 um from any point of the rows (25 um allowed) and 16.7 um in the
+  doubled regions (17.7 allowed), out of the halos, pin-edge strips and the bus repeater bands; the spare check
+  and its six bad layouts (`make b0-spares-check`, `spares-cases`); committed digests of both bases with a
+  compare that names the first differing instance (`make b0-digest-compare`, `digest-cases`); both levels signed
+  off again with the spares (b0-so-4 and b0-1g-so-4, SIGNOFF PASS, 28 passed each, the lock not compared from
+  this checkout), setup +32.5 and +29.6 ps, hold +11.4 and +9.4 ps, power and IR drop as before.
 - The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
   `b0-net-changes-1g`): 32,082 in eco-3, 1,046 in b0-7 and 1,167 in b0-1g-6, the frozen check's figures. The
   ECOs' own lists leave out removed nets and nets whose jogs the router moved without changing their length,
@@ -225,6 +241,9 @@ Open:
 | `make b0-path-classes`, `b0-path-classes-1g` | setup slack by path class at the ECO's placement and on its final layout, with B0's own classes, and A0's start by the same script; the log holds the whole worst memory-side output path |
 | `make eco-net-changes`, `b0-net-changes`, `b0-net-changes-1g` | the nets that each ECO added, removed and rewired, from the start's DEF and the final one, beside the ECO's own list; `make net-changes-cases` feeds the script its bad inputs |
 | `make b0-frozen` | rewrites the frozen check's exceptions of both B0 layouts from their change lists |
+| `make b0-spares-check`, `make b0-spares-check-1g` | the spare groups of each B0 layout: every sampled point of the rows within 25 um of a group (17.7 um in the doubled regions), whole groups of the listed LVT types, no banned drive, every input on its group's tie net, outputs open, no spare in a halo, pin-edge strip or bus repeater band; `make spares-cases` feeds it six bad layouts |
+| `make b0-digest`, `make b0-digest-compare`, `make b0-digest-compare-1g` | writes the committed digests of both B0 bases (`eco/b0/base_800.digest.gz`, `eco/b0/base_1g.digest.gz`), and compares a rebuilt base with its digest, stopping at the first differing instance; `make digest-cases` moves one cell |
+| `make doc/images/fennec_l2s_b0_spares.png` | the 800 MHz B0 layout with its spare groups highlighted |
 | `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
 | `make b0-loop-reset`, `make b0-bench-cases` | the rule that each domain's reset also resets the other domain's half of the copy loops, read inside the slice over three runs of B0's bench, and the same runs on copies of the RTL that break it |
 

@@ -66,7 +66,7 @@ foreach blockage [$block getBlockages] {
 puts [format "spares keep-outs %d, horizontal gap y %.2f to %.2f um" [llength $keepouts] \
     [expr {double($south_top) / $units}] [expr {double($north_bottom) / $units}]]
 
-# rows by number, each with its free intervals
+# rows by number, each with its spans
 set row_y0 ""
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -120,7 +120,6 @@ foreach number [lsort -integer $band_rows] {
         lappend bands [list $number $number]
     }
 }
-set band_boxes {}
 foreach band $bands {
     lassign $band first last
     set first [expr {max($gap_first, $first - 1)}]
@@ -131,7 +130,6 @@ foreach band $bands {
     set y_max [expr {$row_y0 + ($last + 1) * $row_height}]
     set side [expr {$y_min + $y_max < $south_top + $north_bottom ? "south" : "north"}]
     lappend keepouts [list [$die xMin] $y_min [$die xMax] $y_max]
-    lappend band_boxes [list $side $first $last]
     puts [format "spares band %s rows %d to %d, y %.2f to %.2f um, %d buffers (gap median %d a row)" $side \
         $first $last [expr {double($y_min) / $units}] [expr {double($y_max) / $units}] $repeaters $median]
 }

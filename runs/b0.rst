@@ -313,7 +313,8 @@ Spare cells
 Both B0 layouts now carry groups of spare cells (specification, section Revision B0, Spare cells), placed by
 ``eco/b0_spares.tcl`` after the ECO's routed repair and before fill. b0-8 and b0-1g-7 were built by ``make
 b0-eco`` and ``b0-eco-1g`` at da0268d (4 threads, under two minutes for each whole ECO). The later commits of
-this section change no input of the ECO, and the final DEFs have the MD5 sums 63936772 and 03423752. The stage
+this section change no input of the ECO but a tidied stage script, after which both layouts rebuilt byte for
+byte, and the final DEFs have the MD5 sums 63936772 and 03423752. The stage
 prints its own lines (b0-8)::
 
     spares band south rows 314 to 319, y 86.94 to 88.56 um, 340 buffers (gap median 13 a row)

@@ -111,8 +111,12 @@ def main():
         fail(str(error))
     if not banned:
         fail(f"{args.banned} bans no cell")
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.M).group(1))
-    die = [int(value) for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;$", text, re.M).groups()]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.M)
+    die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;$", text, re.M)
+    if not units or not die:
+        fail(f"{args.def_path}: no units or die area")
+    units = int(units.group(1))
+    die = [int(value) for value in die.groups()]
 
     # rows
     rows = []

@@ -62,13 +62,15 @@ b0-frozen-cases: $(B0_ECO)/final.def
 	@echo "b0-frozen-cases: PASS (every bad input failed)"
 
 # the frozen exceptions, no banned cell, the start's outline, pins and macros, scan shift through all 16
-# chains, the floorplan targets, the SLVT share with no SLVT register, and the LEF against A0's
+# chains, the floorplan targets, the SLVT share with no SLVT register, the LEF against A0's, the spare groups
+# and the base's digest
 b0-own-checks: b0-checks b0-handoff
 	status=0; \
 	$(MAKE) --no-print-directory b0-frozen-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cells CHECKS=$(B0_CHECKS) CHECK_DEF=$(B0_ECO)/final.def \
 	  CHECK_NETLIST=$(B0_ECO)/final.v CELLS_OPTIONS="--limits $(B0_LIMITS) --no-slvt-sequential" || status=1; \
 	$(MAKE) --no-print-directory b0-lef-compare || status=1; \
+	$(MAKE) --no-print-directory b0-spares-check b0-digest-compare || status=1; \
 	exit $$status
 
 b0-own-checks-1g: b0-checks-1g b0-handoff-1g
@@ -77,6 +79,7 @@ b0-own-checks-1g: b0-checks-1g b0-handoff-1g
 	$(MAKE) --no-print-directory check-floorplan check-cells $(GRADE_1G_CHECK_VARS) CHECKS=$(B0_CHECKS_1G) \
 	  CHECK_DEF=$(B0_ECO_1G)/final.def CHECK_NETLIST=$(B0_ECO_1G)/final.v || status=1; \
 	$(MAKE) --no-print-directory b0-lef-compare-1g || status=1; \
+	$(MAKE) --no-print-directory b0-spares-check-1g b0-digest-compare-1g || status=1; \
 	exit $$status
 
 # each B0 layout must keep A0's footprint and pins

@@ -369,7 +369,8 @@ spare flops are in no chain by design. The check now counts them apart and fails
 ``chain_spare_flop`` in ``make check-cases``). Both own checks then passed: exceptions equal to the change
 lists (80 new flops, 130 and 126 spare flops, 92 and 95 removed cells), no banned cell, outline, pins and
 macros as the start's, scan shift through all 16 chains (839 shift cycles), floorplan (24 and 31 checks, spare
-flops 130 and 126, none in a chain), SLVT 0% and 3.7% with no SLVT register, and the LEF equal to A0's.
+flops 130 and 126, none in a chain), SLVT 0% and 3.7% with no SLVT register, and the LEF equal to A0's. The own
+checks now also run the spare check and the digest comparison, and passed again with them after the sign-off.
 
 ``make spares-cases`` saw six bad layouts fail the spare check (group 30 at the ring node removed, a flop clock
 cut from its tie, a spare moved into the south band, a regular-threshold spare, a banned drive, a spare output

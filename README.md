@@ -236,7 +236,7 @@ Open:
 | `make hold-classes` | the routed layout's hold cells by the endpoint they protect |
 | `make b0-sources` | revision B0's RTL and bench: copies of `rtl/` and `tb/` under `build/b0/src` with the patches of `eco/b0` applied |
 | `make b0-eco`, `make b0-eco-1g` | B0's synthesis on the late kit at each grade's period and the functional ECO of eco-3 and of 1g-6, under `build/b0_eco` and `build/b0_eco_1g` |
-| `make b0-signoff`, `make b0-signoff-1g` | each B0 level's ECO, its whole sign-off and its own checks (`make b0-own-checks`, `b0-own-checks-1g`: frozen exceptions, banned cells, outline, pins and macros against the start, scan shift, floorplan, SLVT share and the LEF against A0's) |
+| `make b0-signoff`, `make b0-signoff-1g` | each B0 level's ECO, its whole sign-off and its own checks (`make b0-own-checks`, `b0-own-checks-1g`: frozen exceptions, banned cells, outline, pins and macros against the start, scan shift, floorplan, SLVT share, the LEF against A0's, the spare groups and the base's digest) |
 | `make b0-handoff`, `make b0-handoff-1g` | the hand-off views of each B0 layout in its `handoff` folder |
 | `make b0-path-classes`, `b0-path-classes-1g` | setup slack by path class at the ECO's placement and on its final layout, with B0's own classes, and A0's start by the same script; the log holds the whole worst memory-side output path |
 | `make eco-net-changes`, `b0-net-changes`, `b0-net-changes-1g` | the nets that each ECO added, removed and rewired, from the start's DEF and the final one, beside the ECO's own list; `make net-changes-cases` feeds the script its bad inputs |

@@ -19,6 +19,7 @@ include mk/eco.mk
 include mk/grade_1g.mk
 include mk/b0.mk
 include mk/b0_signoff.mk
+include mk/b0_spares.mk
 include mk/b1.mk
 include mk/b1_signoff.mk
 

@@ -276,6 +276,37 @@ foreach holder $holders {
 }
 if {$unreachable} { error "spares: $unreachable sample points have no candidate centre within their radius" }
 set centres {}
+proc take_centre {best} {
+    global candidates centres open uncovered holders gains
+    lassign [lindex $candidates $best] x y covered
+    lappend centres [list $x $y]
+    foreach point $covered {
+        if {![lindex $open $point]} continue
+        lset open $point 0
+        incr uncovered -1
+        foreach holder [lindex $holders $point] { lset gains $holder [expr {[lindex $gains $holder] - 1}] }
+    }
+}
+
+# The first group stands beside the core reset synchronizer's select gate, which drives B0's reset tap with a
+# wire that revision B1 buffers off the gate with a spare buffer.
+set select [$block findInst u_core_reset_sync.u_select]
+if {$select eq "NULL"} { error "spares: no core reset select gate" }
+set select_box [$select getBBox]
+set best -1
+set index 0
+foreach candidate $candidates {
+    lassign $candidate x y
+    set length [expr {abs($x - [$select_box xCenter]) + abs($y - [$select_box yCenter])}]
+    if {$best < 0 || $length < $best_length} {
+        set best $index
+        set best_length $length
+    }
+    incr index
+}
+take_centre $best
+puts [format "spares group beside the core reset select gate, %.1f um from it" [expr {double($best_length) / $units}]]
+
 while {$uncovered > 0} {
     set best -1
     set best_gain 0
@@ -287,14 +318,7 @@ while {$uncovered > 0} {
         }
         incr index
     }
-    lassign [lindex $candidates $best] x y covered
-    lappend centres [list $x $y]
-    foreach point $covered {
-        if {![lindex $open $point]} continue
-        lset open $point 0
-        incr uncovered -1
-        foreach holder [lindex $holders $point] { lset gains $holder [expr {[lindex $gains $holder] - 1}] }
-    }
+    take_centre $best
 }
 
 # groups, numbered from the south-west row by row

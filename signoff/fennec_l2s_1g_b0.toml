@@ -32,12 +32,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the new flops, the spare flops and the removed gates are listed by name in the included exceptions
 reason = "revision B0 is a functional ECO on 1g-6's routed database: start cells, macros, pins and the clock tree stay, new cells and the spare groups go to free sites"
 
-# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells with the 819
+# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells with the 858
 # spare cells on top, about a hundred gates of the old read multiplexer removed, and no start cell moved or resized
 [[goal]]
 figure = "cells_added"
-min = 1219
-max = 1519
+min = 1258
+max = 1558
 
 [[goal]]
 figure = "cells_removed"

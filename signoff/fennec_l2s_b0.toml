@@ -32,12 +32,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the new flops, the spare flops and the removed gates are listed by name in the included exceptions
 reason = "revision B0 is a functional ECO on eco-3's routed database: start cells, macros, pins and the clock tree stay, new cells and the spare groups go to free sites"
 
-# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells with the 845
+# B0's own targets on the change: the specification's estimate of 400 to 700 placed cells with the 884
 # spare cells on top, about a hundred gates of the old read multiplexer removed, and no start cell moved or resized
 [[goal]]
 figure = "cells_added"
-min = 1245
-max = 1545
+min = 1284
+max = 1584
 
 [[goal]]
 figure = "cells_removed"

@@ -99,11 +99,12 @@ proc patch_net {name} {
     }
     dict get $nets $name
 }
-# a new register's output net takes the register's name
+# a new register's output net takes the register's name, by which the equivalence checks pair it, since the
+# spare flop keeps its own
 foreach entry $patch_flops {
     lassign $entry name clock data output
-    set net [odb::dbNet_create $block ${name}_qn]
-    if {$net eq "NULL"} { error "b1 eco: net ${name}_qn exists already" }
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} { error "b1 eco: net $name exists already" }
     dict set nets $output $net
 }
 foreach {target source} $patch_assigns {
@@ -307,7 +308,8 @@ proc upper_wiring {net} {
 }
 
 # new flops: data from the patch, the nearest leaf clock net and scan enable of their group that are wired on
-# the lower layers alone, and a place in the nearest scan link of that group, between two neighbours
+# the lower layers alone, and a place in the nearest scan link of that group so wired, between two neighbours
+# that are no synchronizer's first stage
 # A net that gains a pin is routed again on the lower layers, so one wired higher would change the upper masks.
 foreach entry $patch_flops {
     lassign $entry name clock data output
@@ -330,6 +332,8 @@ foreach entry $patch_flops {
             set enable $enable_net
             set enable_length $length
         }
+        set link_net [[$other findITerm SI] getNet]
+        if {$link_net eq "NULL" || [upper_wiring $link_net] || [regexp {(^|\.)stage1\$} [$other getName]]} continue
         set source [scan_source [$other findITerm SI]]
         if {$source eq "" || [string match spare_* [$source getName]]} continue
         set source_net [[$source findITerm CLK] getNet]
@@ -392,14 +396,18 @@ close $file
 puts "b1 spares used [llength $used_spares]"
 
 # nets whose pins changed lose their wires and are routed apart; a net left with one pin needs none
+# Those that were wired above the lower layers are listed, since their upper shapes go.
 set file [open $::env(BUILD_DIR)/touched.txt w]
+set upper_file [open $::env(BUILD_DIR)/b1_upper.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
+    if {[upper_wiring $net]} { puts $upper_file $name }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts $file $name
 }
 close $file
+close $upper_file
 puts "b1 nets touched [dict size $touched]"
 
 # no cell added, removed, moved or resized

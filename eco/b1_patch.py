@@ -13,8 +13,11 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 FLOP = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fake(ram|regfile)")
 TIE = re.compile(r"^TIE(LO|HI)")
-WIDTH = 4096
+WIDTH = 16384
+BLOCK = 32
 MASK = (1 << WIDTH) - 1
+# drives of a third of the smallest, which a new load with its wire would slow the most
+WEAK = re.compile(r"xp(33|25|2)_ASAP7")
 # a match needs this many samples of each value, so that rare nets such as decodes are not taken for constants
 MATCH_SPREAD = 24
 
@@ -157,26 +160,36 @@ def verilog_of(tree, names):
     return f"({verilog_of(tree[1], names)} {operator} {verilog_of(tree[2], names)})"
 
 
-# random leaves, drawn at four densities of ones (1/2, 1/8, 1/32, 7/8) so that wide decodes are exercised too
+# random leaves: in each block of samples every bus (a register or port vector, by its name without the bit) is
+# mostly 0, mostly 1 or even, so that wide decodes such as a packet's address match are exercised too
 class Leaves:
     def __init__(self, seed):
         self.seed = seed
         self.values = {}
+        self.masks = {}
+
+    def group_masks(self, group):
+        if group not in self.masks:
+            generator = random.Random(f"{self.seed}:group:{group}")
+            masks = [0, 0, 0]
+            block_mask = (1 << BLOCK) - 1
+            for block in range(WIDTH // BLOCK):
+                masks[generator.randrange(3)] |= block_mask << (block * BLOCK)
+            self.masks[group] = masks
+        return self.masks[group]
 
     def value(self, key):
         if key not in self.values:
             generator = random.Random(f"{self.seed}:{key}")
-            quarter = WIDTH // 4
 
             def draw():
-                return generator.getrandbits(quarter)
+                return generator.getrandbits(WIDTH)
 
-            parts = [draw(), draw() & draw() & draw(), draw() & draw() & draw() & draw() & draw(),
-                     draw() | draw() | draw()]
-            word = 0
-            for index, part in enumerate(parts):
-                word |= part << (index * quarter)
-            self.values[key] = word
+            rare = draw() & draw() & draw() & draw() & draw() & draw()
+            even = draw()
+            common = draw() | draw() | draw() | draw() | draw() | draw()
+            low, half, high = self.group_masks(re.sub(r"\[\d+\]", "", key))
+            self.values[key] = (rare & low) | (even & half) | (common & high)
         return self.values[key]
 
 
@@ -332,6 +345,21 @@ def read_wiring(path, lower):
     return wiring
 
 
+def read_places(path):
+    with open(path) as handle:
+        text = handle.read()
+    header = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    end = re.search(r"^END COMPONENTS$", text, re.M)
+    if not header or not end:
+        fail(f"{path}: no complete COMPONENTS section")
+    places = {}
+    for name, x, y in re.findall(r"^    - (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[header.end():end.start()], re.M):
+        places[name.replace("\\", "")] = (int(x), int(y))
+    if not places:
+        fail(f"{path}: no placed component")
+    return places
+
+
 def spread(value):
     ones = bin(value).count("1")
     return min(ones, WIDTH - ones)
@@ -388,18 +416,32 @@ def main():
     # nets of the base by value, each value also complemented
     # Of equal nets, one wired on the lower layers alone is taken first, and then the one of fewest shapes, since
     # a net that gains a load is routed again on the lower layers.
+    # Of the rest, one with a driver above the weakest drives is taken, and then the one driven nearest the
+    # register's unit, so that the patch adds no long wire to a small driver.
     wiring = read_wiring(arguments.base_def, set(arguments.lower_layers.split()))
+    places = read_places(arguments.base_def)
     candidates = {}
     for net, value in base_values.items():
         if net.startswith("1'b") or spread(value) < MATCH_SPREAD or net not in base.driver:
             continue
-        if base.driver[net][0].startswith("spare_"):
+        driver = base.driver[net][0]
+        if driver.startswith("spare_") or driver not in places:
             continue
         upper, shapes = wiring.get(net, (False, 0))
-        score = (upper, shapes, net)
-        if value not in candidates or score < candidates[value][0]:
-            candidates[value] = (score, net)
-    index = {key: net for key, (score, net) in candidates.items()}
+        weak = bool(WEAK.search(base.master(driver)))
+        candidates.setdefault(value, []).append((upper, weak, places[driver], shapes, net))
+    units = {}
+    for name, place in places.items():
+        units.setdefault(name.split(".")[0], []).append(place)
+    anchors = {}
+    for name in added + changed:
+        if name in changed:
+            anchors[name] = places[base_registers[name]]
+        else:
+            unit = units.get(name.split(".")[0])
+            if not unit:
+                fail(f"new register {name} has no unit of that name in the base")
+            anchors[name] = (sum(x for x, _ in unit) / len(unit), sum(y for _, y in unit) / len(unit))
 
     # the cone of each changed or new register down to base nets, new registers' outputs or leaves
     gates = {}
@@ -415,20 +457,23 @@ def main():
     # two gates further down where the nets there are wired on the lower layers alone.
     upper_nets = set()
 
-    def lookup(value):
+    def lookup(value, anchor):
         found = []
         for key, kind in ((value, "base"), (~value & MASK, "inverted")):
-            if key in candidates:
-                score, base_net = candidates[key]
-                found.append((score[0], kind, base_net))
-        return min(found) if found else None
+            for upper, weak, (x, y), shapes, base_net in candidates.get(key, []):
+                distance = abs(x - anchor[0]) + abs(y - anchor[1])
+                found.append(((upper, weak, distance, shapes, base_net), kind))
+        if not found:
+            return None
+        score, kind = min(found)
+        return (score[0], kind, score[4])
 
-    def cut(net, depth=0):
+    def cut(net, anchor, depth=0):
         if net in new_flop_outputs:
             return ("flop", net)
         if net in ("1'b0", "1'b1"):
             return ("constant", net)
-        best = lookup(new_values[net])
+        best = lookup(new_values[net], anchor)
         if best and not best[0]:
             return (best[1], best[2])
         driver = new.driver.get(net)
@@ -445,7 +490,7 @@ def main():
             gates[instance] = None
             for pin, input_net in new.pins[instance].items():
                 if functions[master]["pins"].get(pin) == "input":
-                    inputs[input_net] = cut(input_net, depth + 1 if best else depth)
+                    inputs[input_net] = cut(input_net, anchor, depth + 1 if best else depth)
             gates[instance] = master
         if best and len(upper_nets) > len(snapshot[2]):
             for store, saved in zip((gates, inputs, upper_nets), snapshot):
@@ -459,7 +504,7 @@ def main():
     for name in added + changed:
         register = new_registers[name]
         data = new.data_net(register)
-        outputs[name] = (data, cut(data))
+        outputs[name] = (data, cut(data, anchors[name]))
 
     # the patch as a module: base nets and new flop outputs in, data of each register out
     def port(net):

@@ -78,17 +78,19 @@ b1-eco: $(B1_ECO)/final.gds
 b1-eco-1g: $(B1_ECO_1G)/final.gds
 
 # $(1) build folder, $(2) base folder, $(3) B0 synthesis folder, $(4) B1 synthesis folder, $(5) constraints,
-# $(6) grade settings
+# $(6) grade settings, $(7) the base's committed digest
 define b1_eco_rules
-$(1)/eco.stamp: $(2)/final.def $(3)/fennec_l2s.v $(4)/fennec_l2s.v eco/b1_patch.py eco/b1_patch_tcl.py eco/b1_eco.tcl \
+$(1)/eco.stamp: $(2)/final.def $(7) $(3)/fennec_l2s.v $(4)/fennec_l2s.v eco/b1_patch.py eco/b1_patch_tcl.py eco/b1_eco.tcl \
   eco/b1_route.tcl eco/b1_splice.py eco/b1_finish.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
   flow/extract.tcl $(5) $(6) $(KIT)/inputs.sha256 tools/b1.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# the rebuilt base must be the released one, since B1's masks fit only that
 # the patch: changed and new registers by next state, their data in nets of the base, mapped onto spare types
 $(1)/patch/patch.tcl: $(1)/eco.stamp
+	scripts/base_digest.py --def $(2)/final.def --compare $(7)
 	rm -rf $(1)/patch && mkdir -p $(1)/patch
 	eco/b1_patch.py --old $(3)/fennec_l2s.v --new $(4)/fennec_l2s.v --base $(2)/final.v --base-def $(2)/final.def --lower-layers "$(B1_LOWER_LAYERS)" --liberty $(B1_LIBERTY) --out $(1)/patch
 	sed -n 's/^    - spare_[^ ]* \([A-Za-z0-9_]*\) .*/\1/p' $(2)/final.def | grep -v '^TIE' | sort -u > $(1)/patch/spare_types.txt
@@ -106,6 +108,6 @@ $(1)/final.gds: $(1)/final.def flow/stream.py
 	$$(call run_stream,$(1)/final.def,$$@)
 endef
 
-$(eval $(call b1_eco_rules,$(B1_ECO),$(B0_ECO),$(B0)/synth,$(B1)/synth,$(FUNC_SDC),))
+$(eval $(call b1_eco_rules,$(B1_ECO),$(B0_ECO),$(B0)/synth,$(B1)/synth,$(FUNC_SDC),,$(B0_DIGEST)))
 $(B1_ECO_1G)/final.gds: STREAM_FLAVOURS = L R SL
-$(eval $(call b1_eco_rules,$(B1_ECO_1G),$(B0_ECO_1G),$(B0_1G)/synth,$(B1_1G)/synth,constraints/fennec_l2s_1g_func.sdc,flow/grade_1g.tcl))
+$(eval $(call b1_eco_rules,$(B1_ECO_1G),$(B0_ECO_1G),$(B0_1G)/synth,$(B1_1G)/synth,constraints/fennec_l2s_1g_func.sdc,flow/grade_1g.tcl,$(B0_DIGEST_1G)))

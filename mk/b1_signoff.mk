@@ -46,13 +46,13 @@ B1_FROZEN_1G := signoff/fennec_l2s_1g_b1.frozen.toml
 B1_FROZEN_SCRIPT = eco/b1_frozen.py --target b1-frozen
 
 b1-frozen: $(B1_ECO)/final.def $(B1_ECO_1G)/final.def
-	$(B1_FROZEN_SCRIPT) --spares $(B1_ECO)/b1_spares.rpt --registers $(B1_ECO)/patch/registers.txt --out $(B1_FROZEN)
-	$(B1_FROZEN_SCRIPT) --spares $(B1_ECO_1G)/b1_spares.rpt --registers $(B1_ECO_1G)/patch/registers.txt --out $(B1_FROZEN_1G)
+	$(B1_FROZEN_SCRIPT) --spares $(B1_ECO)/b1_spares.rpt --upper $(B1_ECO)/b1_upper.txt --out $(B1_FROZEN)
+	$(B1_FROZEN_SCRIPT) --spares $(B1_ECO_1G)/b1_spares.rpt --upper $(B1_ECO_1G)/b1_upper.txt --out $(B1_FROZEN_1G)
 
 # $(1) ECO folder, $(2) committed exceptions, $(3) checks folder
 define b1_frozen_check
 @mkdir -p $(3)
-$(B1_FROZEN_SCRIPT) --spares $(1)/b1_spares.rpt --registers $(1)/patch/registers.txt --out $(3)/frozen.toml
+$(B1_FROZEN_SCRIPT) --spares $(1)/b1_spares.rpt --upper $(1)/b1_upper.txt --out $(3)/frozen.toml
 @cmp -s $(3)/frozen.toml $(2) || { echo "b1 frozen: $(2) differs from this ECO's reports (make b1-frozen)"; exit 1; }
 @echo "b1 frozen: the committed exceptions list every used spare flop and every net rewired above M4"
 endef
@@ -143,3 +143,22 @@ $(B1_ECO)/net_changes.txt: $(B1_ECO)/final.def scripts/net_changes.py
 	scripts/net_changes.py --start $(B0_ECO)/final.def --final $< --out $@
 $(B1_ECO_1G)/net_changes.txt: $(B1_ECO_1G)/final.def scripts/net_changes.py
 	scripts/net_changes.py --start $(B0_ECO_1G)/final.def --final $< --out $@
+
+# bad inputs of the ECO's own checks: a class past its setup allowance, a stale exception list, a touched net that
+# no DEF holds, and a patch of a netlist against itself
+.PHONY: b1-cases
+b1-cases: CASES := $(B1)/cases
+b1-cases: $(B1_ECO)/class_budget.txt
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@$(call edit_awk,$(B1_ECO)/classes_setup.log,tests/cases/b1_class_setup_lost.awk,$(CASES)/classes_setup.log)
+	@$(call expect_failure,class_setup_lost,scripts/class_budget.py --before-setup $(B1_ECO)/start/classes_setup.log \
+	  --before-hold $(B1_ECO)/start/classes_hold.log --after-setup $(CASES)/classes_setup.log \
+	  --after-hold $(B1_ECO)/classes_hold.log --changed $(B1_ECO)/b1_finish.log --out $(CASES)/budget.txt,^memory_outputs +setup .*MISSED)
+	@$(call edit_awk,$(B1_FROZEN),tests/cases/b1_frozen_stale.awk,$(CASES)/stale.toml)
+	@$(call expect_failure,frozen_stale,$(MAKE) --no-print-directory b1-frozen-check B1_FROZEN=$(CASES)/stale.toml B1_CHECKS=$(CASES)/stale,^b1 frozen: .* differs)
+	@$(call edit,$(B1_ECO)/touched.txt,tests/cases/b1_touched_unknown.sed,$(CASES)/touched.txt)
+	@$(call expect_failure,touched_unknown,eco/b1_splice.py --patched $(B1_ECO)/patched.def --routed $(B1_ECO)/routed_touched.def \
+	  --touched $(CASES)/touched.txt --out $(CASES)/final.def,touched net b1_no_such_net is not in the patched DEF)
+	@$(call expect_failure,no_change,eco/b1_patch.py --old $(B0)/synth/fennec_l2s.v --new $(B0)/synth/fennec_l2s.v \
+	  --base $(B0_ECO)/final.v --base-def $(B0_ECO)/final.def --liberty $(B1_LIBERTY) --out $(CASES)/patch,^b1_patch: FAIL no register changed)
+	@echo "b1-cases: PASS (every bad input failed its check)"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Setup and hold slack of each path class before and after a metal-only ECO, against the ECO's budgets.
 
-Each class keeps its setup slack within SETUP_ALLOWANCE ps and its hold slack. The paths through the cells
-that the ECO used keep CHANGED_SETUP ps of setup and no less hold than the worst hold of the base.
+Each class keeps its setup slack within SETUP_ALLOWANCE ps. Hold keeps the base's margin: no class may fall
+below the base's worst hold slack (class 'all'), and a class at that margin may lose nothing. The paths through
+the cells that the ECO used keep CHANGED_SETUP ps of setup and no less hold than the base's worst hold.
 """
 
 import argparse
@@ -71,7 +72,10 @@ def main():
                 lines.append(f"{name:<20} {kind:<5} {'':>8} {after[kind][name]:>8.1f} {'':>8}  new")
                 continue
             change = after[kind][name] - before[kind][name]
-            floor = before[kind][name] - SETUP_ALLOWANCE if kind == "setup" else before[kind][name]
+            if kind == "setup":
+                floor = before[kind][name] - SETUP_ALLOWANCE
+            else:
+                floor = min(before[kind][name], before["hold"]["all"])
             verdict = "kept" if after[kind][name] >= floor - 1e-6 else "MISSED"
             misses += verdict == "MISSED"
             lines.append(f"{name:<20} {kind:<5} {before[kind][name]:>8.1f} {after[kind][name]:>8.1f} {change:>+8.1f}  {verdict}")

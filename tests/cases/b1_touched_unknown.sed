@@ -1,0 +1,2 @@
+# a touched net that neither DEF holds
+$a b1_no_such_net

@@ -156,6 +156,18 @@ that the bank's requests waited in the input FIFO behind a full queue. In
 revision A0 the register reads 0, as does every address from 6 to 255 in both
 revisions.
 
+Revision B1 adds the error clear, bit 3 of the control register (Fennec-L2S
+interface, section Error clear). Control bit 3 is no longer ignored, so
+software that writes the control register must write 0 to bit 3 unless it
+means to clear the sticky fill-id error, and a write of all ones now also
+clears it. A driver that has read status [1] as 1 writes control with bit 3
+set and reads status again 32 ring cycles or more later. An error that the
+slice finds between the read that showed the bit and the clear's core edge
+is cleared without being read, so software that must count every error reads
+status again after each clear. The counter clear (bit 1) never touches
+the error bit, and a ring reset drops an error clear that has
+not reached the core yet.
+
 
 Hand-off views
 ==============
@@ -183,6 +195,28 @@ SPEF and Liberty views change, since the ECO adds about 500 cells and
 reroutes about 900 to 1,000 nets. The LEF keeps A0's footprint and pins, which
 ``make b0-own-checks`` and ``b0-own-checks-1g`` compare with A0's LEF. The
 constraints are A0's, resolved on the new layouts.
+
+Release 1.3 re-issues both B0 layouts with spare cells: 68 groups (884 cells)
+at 800 MHz and 66 groups (858 cells) in the grade, each of about twelve
+low-threshold gates and two scan flops with every input on its own tie cell.
+Their GDS, netlist, SPEF and Liberty views change again, since the spares are
+placed and their tie nets routed, while the LEF stays A0's. Each B0 base is
+recorded by a digest of every instance's master, place and orientation
+(``eco/b0/base_800.digest.gz``, ``base_1g.digest.gz``), which ``make
+b0-digest-compare`` and ``b0-digest-compare-1g`` check against a rebuilt
+layout.
+
+Revision B1 is a metal-only change of those bases: it uses spare cells and
+rewires M1 to M4 with their vias (V1 to V3), and keeps every cell, fill and
+the wiring of M5 to M9 apart from the nets that its frozen exceptions name
+(``signoff/fennec_l2s_b1.frozen.toml`` and ``fennec_l2s_1g_b1.frozen.toml``),
+each a net that changed its pins and had been wired above M4. Its views are
+written by ``make b1-handoff`` to ``build/b1_eco/handoff`` and by ``make
+b1-handoff-1g`` to ``build/b1_eco_1g/handoff``, under the same names. The LEF
+is A0's. The three new registers are spare flops under their spare names,
+and their output nets carry the registers' names
+(``u_ring_node.error_clear``, ``u_ring_node.cfg_error_clear`` and
+``u_counters.copy_error_clear``).
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +293,13 @@ constraints are A0's, resolved on the new layouts.
      - late kit (``make b0-signoff``, ``make b0-signoff-1g``)
      - banned instances, the SLVT share and scan shift are the project's own
        checks (``make b0-own-checks``, ``b0-own-checks-1g``)
+   * - B1 sign-off
+     - ``signoff/fennec_l2s_b1.toml`` and ``fennec_l2s_1g_b1.toml`` with
+       ``design_b1.json`` and ``design_1g_b1.json``, which name the patched
+       RTL and bench under ``build/b1/src``, their generated frozen
+       exceptions, and each grade's clocking file and limits
+     - late kit (``make b1-signoff``, ``make b1-signoff-1g``)
+     - the base digest, banned instances, the SLVT share, scan shift at the
+       new chain lengths and the path class budgets are the project's own
+       checks (``make b1-own-checks``, ``b1-own-checks-1g``,
+       ``b1-path-classes``)

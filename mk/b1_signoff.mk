@@ -63,11 +63,11 @@ b1-frozen-check: $(B1_ECO)/final.def
 b1-frozen-check-1g: $(B1_ECO_1G)/final.def
 	$(call b1_frozen_check,$(B1_ECO_1G),$(B1_FROZEN_1G),$(B1_CHECKS_1G))
 
-# the frozen exceptions, no banned cell, the base's outline, pins and macros, scan shift through all 16 chains,
-# the floorplan targets, the SLVT share with no SLVT register, and the LEF against A0's
+# the frozen exceptions, the path class budgets, no banned cell, the base's outline, pins and macros, scan shift
+# through all 16 chains, the floorplan targets, the SLVT share with no SLVT register, and the LEF against A0's
 b1-own-checks: b1-checks b1-handoff
 	status=0; \
-	$(MAKE) --no-print-directory b1-frozen-check || status=1; \
+	$(MAKE) --no-print-directory b1-frozen-check b1-path-classes || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cells CHECKS=$(B1_CHECKS) CHECK_DEF=$(B1_ECO)/final.def \
 	  CHECK_NETLIST=$(B1_ECO)/final.v CELLS_OPTIONS="--limits $(B0_LIMITS) --no-slvt-sequential" || status=1; \
 	$(MAKE) --no-print-directory b1-lef-compare || status=1; \
@@ -75,7 +75,7 @@ b1-own-checks: b1-checks b1-handoff
 
 b1-own-checks-1g: b1-checks-1g b1-handoff-1g
 	status=0; \
-	$(MAKE) --no-print-directory b1-frozen-check-1g || status=1; \
+	$(MAKE) --no-print-directory b1-frozen-check-1g b1-path-classes-1g || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cells $(GRADE_1G_CHECK_VARS) CHECKS=$(B1_CHECKS_1G) \
 	  CHECK_DEF=$(B1_ECO_1G)/final.def CHECK_NETLIST=$(B1_ECO_1G)/final.v || status=1; \
 	$(MAKE) --no-print-directory b1-lef-compare-1g || status=1; \

@@ -68,10 +68,10 @@ ci-b0: b0-sources
 	signoff run signoff/fennec_l2s_b0.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b0
 	$(MAKE) --no-print-directory b0-loop-reset b0-bench-cases
 
-# the whole sign-off, every level of both grades and both revisions from a clean checkout: the layout, its
+# the whole sign-off, every level of both grades and all three revisions from a clean checkout: the layout, its
 # sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its
 # own check, the 1 GHz grade's layout, its sign-off and its own checks, then B0's ECO of each grade with its
-# sign-off and own checks
+# spares, sign-off and own checks, and B1's metal-only ECO of each B0 base with its sign-off and own checks
 # Each step runs even when an earlier one fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
 .PHONY: signoff
@@ -84,5 +84,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1g || status=1; \
 	$(MAKE) --no-print-directory b0-signoff || status=1; \
 	$(MAKE) --no-print-directory b0-signoff-1g || status=1; \
+	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	$(MAKE) --no-print-directory b1-signoff-1g || status=1; \
 	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

@@ -7,6 +7,7 @@ the cells that the ECO used keep CHANGED_SETUP ps of setup and no less hold than
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -85,10 +86,14 @@ def main():
         misses += verdict == "MISSED"
         lines.append(f"{'changed paths':<20} {kind:<5} {floor:>8.1f} {slack:>8.1f} {'':>8}  {verdict} (floor)")
     lines.append(f"class budget: {'PASS' if misses == 0 else 'FAIL'} ({misses} missed)")
+    print("\n".join(lines))
+    # the table is the make target, so a failed budget leaves none behind
+    if misses:
+        if os.path.exists(arguments.out):
+            os.remove(arguments.out)
+        sys.exit(1)
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":

@@ -1465,9 +1465,11 @@ pin-edge keep-outs and the bus repeater bands (Floorplan and clocking), and
 no spare cell may lie inside them. The rest of the horizontal gap and the
 centre column is open to groups. The number of groups follows from a greedy
 covering of the rows sampled on a 2 um grid, planned 2 um inside each
-radius, which leaves room for the cells' moves in legalisation. It gives 65
-groups (845 cells, 1.45% of the placed cells) at 800 MHz and 63 groups (819
-cells, 1.63%) in the 1 GHz grade. Spares go into free sites with every
+radius, which leaves room for the cells' moves in legalisation. The first
+group is planned beside the core reset synchronizer's select gate (1.0 and
+0.9 um from it), because revision B1 buffers B0's reset tap off that gate.
+The covering gives 68 groups (884 cells, 1.51% of the placed cells) at 800
+MHz and 66 groups (858 cells, 1.71%) in the 1 GHz grade. Spares go into free sites with every
 other cell locked, and the pin-edge strips and bands are held by hard
 blockages while the legaliser runs.
 
@@ -1536,6 +1538,100 @@ order, outline, placement and clock tree of its start, with the new sinks
 and the removed gates listed as exceptions, and goals of its own on the
 change's figures. Its equivalence checks prove the B0 netlist against the B0
 RTL and against its synthesized netlist.
+
+
+Revision B1: error clear and metal-only ECO
+===========================================
+
+Revision B1 adds control bit 3, the error clear (Fennec-L2S interface,
+section Error clear), and is the first change made with B0's spare cells. It
+changes metal alone: every cell of the B0 base, fill included, keeps its
+master, place and orientation, and the change is wired on M1 to M4 with
+their vias. No port, register address, clock, mode, macro, limit or target
+changes.
+
+The command needs three flops and a few gates. The ring node holds the
+command (``u_ring_node.error_clear``) until a configuration copy is launched,
+the copy carries it in a flop of its own (``u_ring_node.cfg_error_clear``),
+which keeps its value from the launch to the acknowledge as the rest of the
+copy does, and the core takes it into ``u_counters.copy_error_clear``. The
+plan's first estimate of two flops left out the carried bit, without which
+the core would sample a command that can change while the copy is on its
+way. The error bit ``u_counters.fill_error_seen`` takes the new next state.
+
+B1's RTL and bench changes are the patches ``eco/b1/rtl.patch`` and
+``eco/b1/tb.patch``, applied after B0's to copies under ``build/b1/src``
+(``make b1-sources``); ``design_b1.json`` and ``design_1g_b1.json`` name the
+copies.
+
+The ECO (``make b1-eco``, ``b1-eco-1g``) runs on each B0 base with spares:
+
+1. The rebuilt base is compared with its committed digest, and the ECO stops
+   on any difference.
+2. The B1 RTL is synthesized with the late kit at the grade's period. The
+   registers whose next state changed, and the new ones, are found by
+   simulating the B0 and B1 netlists over the same random register and port
+   values, 16,384 samples in blocks in which each bus is mostly 0, mostly 1
+   or even (``eco/b1_patch.py``). Both grades find the three new registers
+   and ``fill_error_seen``.
+3. Each changed or new register's data is written in nets of the base: the
+   B1 cone is cut at the first nets whose values equal a base net's or its
+   complement. Of equal base nets the ECO takes one wired on M1 to M4
+   alone, then one whose driver is above the weakest drives (xp33, xp25,
+   xp2), then the one driven nearest the register's unit. A net that only
+   matches nets wired higher is rebuilt up to two gates further down.
+4. The patch is synthesized onto the spare types alone, and each gate and
+   new flop takes the unused spare of its type nearest its connections. A
+   new flop hangs on the nearest leaf clock net of its domain and clock-gate
+   group, takes its scan enable from the nearest ``scan_en`` net, and is
+   spliced into the nearest scan link of that group, each of these nets
+   wired on M1 to M4 alone and no link at a synchronizer's first stage. Its
+   output net takes the register's name. Pins move between nets only, and
+   old gates that then drive nothing stay.
+5. A spare buffer from the group beside the core reset synchronizer's select
+   gate drives B0's reset tap (``b0_tap_14``), so that the tap's wire no
+   longer loads the gate.
+6. The touched nets lose their wiring and are routed on M1 to M4 in a
+   session of their own, opened from the patched DEF with every other net's
+   wiring held as special wiring (``eco/b1_route.tcl``), and their wiring is
+   spliced into the patched DEF (``eco/b1_splice.py``).
+7. Timing is repaired with spare buffers and wiring only. Neither layout
+   needed it.
+
+The budgets are taken on the path classes of the base and of the B1 layout
+(``make b1-path-classes``, ``b1-path-classes-1g``): every class keeps its
+setup slack within 5 ps, no class falls below the base's worst hold slack
+and the class at that margin loses nothing, and the paths through the used
+spares keep +10 ps of setup and no less hold than the base's worst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - level
+     - start
+     - configuration
+     - limits
+   * - ``fennec_l2s_b1``
+     - the 800 MHz B0 base with spares
+     - ``signoff/fennec_l2s_b1.toml``
+     - the 800 MHz block's
+   * - ``fennec_l2s_1g_b1``
+     - the grade's B0 base with spares
+     - ``signoff/fennec_l2s_1g_b1.toml``
+     - the 1 GHz grade's
+
+Each B1 configuration has a frozen table that keeps the ports, pins, pin
+order, outline, base layers and clock tree of its base, and the wiring of M5
+to M9 with V4 to V8. Its generated exceptions
+(``signoff/fennec_l2s_b1.frozen.toml``, ``fennec_l2s_1g_b1.frozen.toml``,
+``make b1-frozen``) name the used spare flops, whose clock pins leave their
+tie cells, and each touched net that had been wired above M4. Its goals are 0
+cells added, removed, moved and resized. equiv proves the layout against the
+B1 netlist, pairing the new registers by their output nets. rtl reads such a
+net as a register's true output while the spare flop drives its inverted one,
+so the three new registers are listed as retimed and compared by rtl's random
+runs, and ``make b1-equivalence`` proves the B1 netlist against the B1 RTL.
 
 
 Protocol model check

@@ -29,26 +29,26 @@ fennec_l2s_1g,setup_slack_ns,0.030334
 fennec_l2s_1g,synth_cells,38369
 fennec_l2s_1g,timed_endpoints,53754
 fennec_l2s_1g,wire_length_um,957234
-fennec_l2s_1g_b0,b0_nets_rerouted,1306
+fennec_l2s_1g_b0,b0_nets_rerouted,1331
 fennec_l2s_1g_b0,bench_hit_latency_cycles,9
 fennec_l2s_1g_b0,bench_hits_per_cycle,0.999
-fennec_l2s_1g_b0,cell_area_um2,7500.14
+fennec_l2s_1g_b0,cell_area_um2,7504.73
 fennec_l2s_1g_b0,core_area_um2,71157.2
 fennec_l2s_1g_b0,die_area_um2,73544.6
 fennec_l2s_1g_b0,excepted_endpoints,552
 fennec_l2s_1g_b0,exceptions,15
-fennec_l2s_1g_b0,hold_slack_ns,0.009372
+fennec_l2s_1g_b0,hold_slack_ns,0.009367
 fennec_l2s_1g_b0,max_delays_ns,1
 fennec_l2s_1g_b0,period_ns,1
 fennec_l2s_1g_b0,power_mw,179.611
-fennec_l2s_1g_b0,setup_slack_ns,0.029644
+fennec_l2s_1g_b0,setup_slack_ns,0.026546
 fennec_l2s_1g_b0,synth_cells,38725
 fennec_l2s_1g_b0,timed_endpoints,54074
-fennec_l2s_1g_b0,wire_length_um,970235
-fennec_l2s_b0,b0_nets_rerouted,1213
+fennec_l2s_1g_b0,wire_length_um,970263
+fennec_l2s_b0,b0_nets_rerouted,1200
 fennec_l2s_b0,bench_hit_latency_cycles,9
 fennec_l2s_b0,bench_hits_per_cycle,0.999
-fennec_l2s_b0,cell_area_um2,8014.8
+fennec_l2s_b0,cell_area_um2,8019.39
 fennec_l2s_b0,core_area_um2,71157.2
 fennec_l2s_b0,die_area_um2,73544.6
 fennec_l2s_b0,excepted_endpoints,552
@@ -56,11 +56,11 @@ fennec_l2s_b0,exceptions,15
 fennec_l2s_b0,hold_slack_ns,0.011375
 fennec_l2s_b0,max_delays_ns,1.25
 fennec_l2s_b0,period_ns,1.25
-fennec_l2s_b0,power_mw,144.203
-fennec_l2s_b0,setup_slack_ns,0.032521
+fennec_l2s_b0,power_mw,144.204
+fennec_l2s_b0,setup_slack_ns,0.032795
 fennec_l2s_b0,synth_cells,38700
 fennec_l2s_b0,timed_endpoints,54074
-fennec_l2s_b0,wire_length_um,958469
+fennec_l2s_b0,wire_length_um,958490
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
 fennec_l2s_eco,cell_area_um2,7854.76

@@ -36,11 +36,13 @@ CONTROL_DEFAULT = 0x0000_0001
 CONTROL_READABLE = 0x0000_FF05
 CONTROL_ENABLE = 0x1
 CONTROL_CLEAR = 0x2
+CONTROL_ERROR_CLEAR = 0x8
 STATUS_INIT_DONE = 0x1
+STATUS_FILL_ERROR = 0x2
 MARK_BITS = 5
 
-# register 5 reads 0 in revision A0
-REVISIONS = ("A0", "B0")
+# register 5 reads 0 in revision A0, and control bit 3 is ignored before B1
+REVISIONS = ("A0", "B0", "B1")
 
 CUSTOMER_FIGURES = {6: 0.85, 8: 0.90, 12: 0.95}
 
@@ -285,6 +287,8 @@ class Registers:
         self.counts = {REG_HIT: 0, REG_MISS: 0, REG_CONFLICT: 0}
         self.marks = [0] * NUM_BANKS
         self.clear_pending = False
+        self.fill_error = False
+        self.error_clear_pending = False
 
     @property
     def enabled(self):
@@ -296,6 +300,8 @@ class Registers:
             return
         if value & CONTROL_CLEAR:
             self.clear_pending = True
+        if value & CONTROL_ERROR_CLEAR and self.revision == "B1":
+            self.error_clear_pending = True
         self.control = value & CONTROL_READABLE
 
     def count(self, address, amount=1):
@@ -304,7 +310,12 @@ class Registers:
 
     # The clear's own edge includes no demand. Demand is given whether
     # counting is on or off, and only the edges with counting on take it.
-    def edge(self, demand):
+    # A fill dropped in the cycle that the error clear's edge ends is kept.
+    def edge(self, demand, fill_dropped=False):
+        if self.error_clear_pending:
+            self.error_clear_pending = False
+            self.fill_error = False
+        self.fill_error |= fill_dropped
         if self.clear_pending:
             self.clear_pending = False
             self.counts = dict.fromkeys(self.counts, 0)
@@ -312,15 +323,22 @@ class Registers:
         elif self.enabled:
             self.marks = [max(mark, count) for mark, count in zip(self.marks, demand)]
 
+    # an error clear that the core has not taken is held in the ring node over
+    # a core reset, and a ring reset drops it
     def core_reset(self):
         self.counts = dict.fromkeys(self.counts, 0)
         self.marks = [0] * NUM_BANKS
+        self.fill_error = False
+
+    def ring_reset(self):
+        self.control = CONTROL_DEFAULT
+        self.error_clear_pending = False
 
     def read(self, address):
         if address == REG_CONTROL:
             return self.control
         if address == REG_STATUS:
-            return STATUS_INIT_DONE
+            return STATUS_INIT_DONE | (STATUS_FILL_ERROR if self.fill_error else 0)
         if address in self.counts:
             return self.counts[address]
         if address == REG_MARKS and self.revision != "A0":

@@ -1,7 +1,7 @@
 import pytest
 
 from l2s_model import (INPUT_FIFO_DEPTH, OP_FLUSH, OP_READ, OP_RESERVED, OP_WRITE, REG_CONTROL, REG_HIT,
-                       REG_MARKS, STATUS_ERROR, STATUS_OK, Registers, Request, Response, Slice, bank_of,
+                       REG_MARKS, REG_STATUS, STATUS_ERROR, STATUS_OK, Registers, Request, Response, Slice, bank_of,
                        line_of, main, measure_throughput, responses_by_source, set_of, slice_local_address,
                        slice_of)
 
@@ -243,3 +243,82 @@ def test_clear_in_a_held_burst():
     assert registers.marks == [16, 0, 0, 0]
     registers.core_reset()
     assert registers.read(REG_MARKS) == 0
+
+
+# fill-id error and its clear
+
+@pytest.mark.parametrize("revision", ["A0", "B0"])
+def test_error_clear_ignored_before_b1(revision):
+    registers = Registers(revision)
+    registers.edge([0] * 4, fill_dropped=True)
+    registers.write(REG_CONTROL, 0x9)
+    registers.edge([0] * 4)
+    assert registers.read(REG_STATUS) == 0x3
+    assert registers.read(REG_CONTROL) == 0x1
+    registers.core_reset()
+    assert registers.read(REG_STATUS) == 0x1
+
+
+def test_error_clear_acts_once():
+    registers = Registers("B1")
+    registers.edge([0] * 4, fill_dropped=True)
+    registers.write(REG_CONTROL, 0x9)
+    assert registers.read(REG_CONTROL) == 0x1
+    assert registers.read(REG_STATUS) == 0x3
+    registers.edge([0] * 4)
+    assert registers.read(REG_STATUS) == 0x1
+    registers.edge([0] * 4, fill_dropped=True)
+    assert registers.read(REG_STATUS) == 0x3
+
+
+def test_fill_dropped_at_the_clear_edge_is_kept():
+    registers = Registers("B1")
+    registers.edge([0] * 4, fill_dropped=True)
+    registers.write(REG_CONTROL, 0x9)
+    registers.edge([0] * 4, fill_dropped=True)
+    assert registers.read(REG_STATUS) == 0x3
+
+
+def test_counter_clear_and_error_clear_are_apart():
+    registers = Registers("B1")
+    registers.count(REG_HIT, 7)
+    registers.edge([5, 0, 0, 0], fill_dropped=True)
+    registers.write(REG_CONTROL, 0x3)
+    registers.edge([0] * 4)
+    assert registers.read(REG_STATUS) == 0x3
+    assert registers.read(REG_HIT) == 0
+    registers.count(REG_HIT, 4)
+    registers.edge([2, 0, 0, 0])
+    registers.write(REG_CONTROL, 0x9)
+    registers.edge([0] * 4)
+    assert registers.read(REG_STATUS) == 0x1
+    assert registers.read(REG_HIT) == 4
+    assert registers.marks == [2, 0, 0, 0]
+
+    # both bits in one write act at the same edge
+    registers.edge([0] * 4, fill_dropped=True)
+    registers.write(REG_CONTROL, 0xB)
+    registers.edge([6, 0, 0, 0])
+    assert registers.read(REG_STATUS) == 0x1
+    assert registers.read(REG_HIT) == 0
+    assert registers.marks == [0, 0, 0, 0]
+
+
+def test_error_clear_over_resets():
+    registers = Registers("B1")
+    registers.edge([0] * 4, fill_dropped=True)
+    registers.write(REG_CONTROL, 0x9)
+    registers.ring_reset()
+    registers.edge([0] * 4)
+    assert registers.read(REG_STATUS) == 0x3
+    assert registers.read(REG_CONTROL) == 0x1
+
+    # a clear held over a core reset acts at the first edge after it
+    registers.write(REG_CONTROL, 0x9)
+    registers.core_reset()
+    assert registers.read(REG_STATUS) == 0x1
+    assert registers.error_clear_pending
+    registers.edge([0] * 4)
+    assert not registers.error_clear_pending
+    registers.edge([0] * 4, fill_dropped=True)
+    assert registers.read(REG_STATUS) == 0x3

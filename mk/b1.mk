@@ -59,3 +59,42 @@ endef
 
 $(eval $(call b1_synth_rules,$(B1),$(FUNC_SDC)))
 $(eval $(call b1_synth_rules,$(B1_1G),constraints/fennec_l2s_1g_func.sdc))
+
+# copy loops held by the other domain's reset, as make b0-loop-reset checks them, over runs of B1's bench
+# The stray_fill run now also holds an error clear over each domain's reset.
+.PHONY: b1-loop-reset b1-bench-cases
+B1_LOOP_RESET := $(B1)/loop_reset
+B1_LOOP_RUNS := stray_fill core_reset ring
+B1_BENCH_FILES = $(addprefix $(B1_SRC)/,$(MACRO_MODELS) tb/l2s_tb_pkg.sv tb/fennec_l2s_tb.sv)
+
+# $(1) folder, $(2) RTL files
+define b1_loop_reset_setup
+mkdir -p $(1)
+printf '%s\n' $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(2) $(B1_BENCH_FILES) tests/loops/loop_reset_tb.sv > $(1)/files.f
+endef
+
+b1-loop-reset: $(B1_SRC)/applied
+	@rm -rf $(B1_LOOP_RESET)
+	@$(call b1_loop_reset_setup,$(B1_LOOP_RESET),$(B1_RTL_FILES))
+	@$(foreach run,$(B1_LOOP_RUNS),$(call b0_loop_reset_run,$(B1_LOOP_RESET),$(run)) || \
+	  { tail -30 $(B1_LOOP_RESET)/$(run).log; echo "b1-loop-reset: FAIL in run $(run)"; exit 1; }; \
+	  echo "$(run): $$(grep '^loop reset:' $(B1_LOOP_RESET)/$(run).log)";)
+
+# $(1) case, $(2) RTL file to edit, $(3) edit
+define b1_bench_case
+mkdir -p $(CASES)/$(1)/rtl
+cp $(B1_RTL_FILES) $(CASES)/$(1)/rtl/
+$(call edit,$(B1_SRC)/rtl/$(2),$(3),$(CASES)/$(1)/rtl/$(2))
+$(call b1_loop_reset_setup,$(CASES)/$(1),$(patsubst $(B1_SRC)/rtl/%,$(CASES)/$(1)/rtl/%,$(B1_RTL_FILES)))
+endef
+
+# B0's two cases on B1's RTL: the ring node's core reset level, and then the counters unit's ring reset level,
+# held high
+b1-bench-cases: CASES := $(B1)/cases/bench
+b1-bench-cases: $(B1_SRC)/applied
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@$(call b1_bench_case,core_level_stuck,l2s_ring_node.sv,tests/cases/b0_core_level_stuck.sed)
+	@$(call expect_failure,core_level_stuck,$(call b0_loop_reset_run,$(CASES)/core_level_stuck,stray_fill); status=$$?; cat $(CASES)/core_level_stuck/stray_fill.log; test $$status -eq 0,rst_core_n held low for 3 clk_ring cycles must reset the ring node.s half of the copy loops)
+	@$(call b1_bench_case,ring_level_stuck,l2s_counters.sv,tests/cases/b0_ring_level_stuck.sed)
+	@$(call expect_failure,ring_level_stuck,$(call b0_loop_reset_run,$(CASES)/ring_level_stuck,stray_fill); status=$$?; cat $(CASES)/ring_level_stuck/stray_fill.log; test $$status -eq 0,rst_ring_n held low for 3 clk_core cycles must reset the core.s half of the copy loops)
+	@echo "b1-bench-cases: PASS (every bad input failed the loop reset check)"

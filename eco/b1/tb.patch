@@ -268,11 +268,11 @@
 +  endtask
 +
 +  // The clear's edge comes 1 to 16 ring cycles after the packet leaves the
-+  // node, which is one ring cycle after the edge that samples it, and a fill
-+  // is dropped in the cycle after the edge that takes it. A fill taken up to
-+  // 5 core edges after the sampling edge is therefore always cleared, and one
-+  // taken 139 or more after it always kept. Between them the outcome may
-+  // change once, from cleared to kept, since the clear acts at one edge.
++  // node, at or one ring cycle after the edge that samples it, and a fill is
++  // dropped in the cycle after the edge that takes it. A fill taken up to 5
++  // core edges after the sampling edge is therefore always cleared, and one
++  // taken 139 or more after it always kept, with two edges to spare. Between
++  // them the outcome may change once, from cleared to kept.
 +  task automatic check_edge_outcomes(int phase, int taken[$], bit kept[$]);
 +    int last_cleared;
 +    int first_kept;

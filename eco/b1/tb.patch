@@ -75,10 +75,41 @@
      ring_write(REG_CONTROL, 32'hffff_ffff);
      expect_register("readable bits", REG_CONTROL, CONTROL_READABLE);
  
-@@ -3039,6 +3067,398 @@
-     test_wake_pairs();
+@@ -3015,6 +3043,26 @@
+     flush_all_and_compare("woken pairs flush");
    endtask
  
++  // With in-order issue set, only the oldest of a bank's burst of misses may
++  // issue while its fill is held, so the full queue sends one memory read.
++  // Every other entry has an older valid entry and must be held back.
++  task automatic test_in_order_held();
++    int reads_before;
++    set_control(32'h0000_0005);
++    for (int bank = 0; bank < 4; bank++) begin
++      reads_before = mem_reads;
++      held_burst(bank, PLANNED_QUEUE_DEPTH);
++      core_wait(40);
++      expect_traffic($sformatf("bank %0d: a full queue of misses with in-order issue and the first fill held", bank),
++                     reads_before, mem_writes, 1, 0);
++      fill_hold[bank] = 1'b0;
++      drain($sformatf("bank %0d: in-order misses", bank), 20000, 4);
++      expect_traffic($sformatf("bank %0d: in-order misses", bank), reads_before, mem_writes, PLANNED_QUEUE_DEPTH, 0);
++    end
++    set_control(32'h0000_0001);
++    flush_all_and_compare("in_order_held");
++  endtask
++
+   task automatic test_marks();
+     test_marks_burst();
+     next_sequence("marks_short");
+@@ -3037,6 +3085,437 @@
+     test_return_slots();
+     next_sequence("wake_pairs");
+     test_wake_pairs();
++    next_sequence("in_order_held");
++    test_in_order_held();
++  endtask
++
 +  // error clear, revision B1
 +
 +  function automatic ring_command_t status_read();
@@ -450,6 +481,42 @@
 +    wait_core_ready(where);
 +  endtask
 +
++  // With test_mode high the reset pins pass around the synchronizers, and each
++  // reset still acts on its own domain alone.
++  task automatic resets_in_test_mode();
++    raise_error("error before the resets in test mode");
++    set_control(32'h0000_0105);
++    settle_ring();
++    expect_status("before the resets in test mode", 1'b1);
++    test_mode = 1'b1;
++    ring_busy = 1'b1;
++    ring_wait(2);
++    #3.0;
++    rst_ring_n = 1'b0;
++    fork
++      ring_wait(3);
++      core_wait(4);
++    join
++    #4.0;
++    rst_ring_n = 1'b1;
++    ring_wait(4);
++    test_mode = 1'b0;
++    ring_busy = 1'b0;
++    settle_ring();
++    expect_register("after a ring reset in test mode", REG_CONTROL, CONTROL_DEFAULT);
++    expect_status("after a ring reset in test mode", 1'b1);
++
++    set_control(32'h0000_0105);
++    test_mode = 1'b1;
++    core_reset_pulse(5);
++    wait_core_ready("core reset in test mode");
++    test_mode = 1'b0;
++    settle_ring();
++    expect_register("after a core reset in test mode", REG_CONTROL, 32'h0000_0105);
++    expect_status("after a core reset in test mode", 1'b0);
++    set_control(32'h0000_0001);
++  endtask
++
 +  task automatic test_error_resets();
 +    int taken;
 +    bit kept;
@@ -468,13 +535,12 @@
 +    raise_error("error after the held clear");
 +    settle_ring();
 +    expect_status("error after the held clear", 1'b1);
++    resets_in_test_mode();
 +    flush_all_and_compare("error resets");
-+  endtask
-+
+   endtask
+ 
    task automatic set_knobs(string name);
-     pool_size = 16;
-     credit_delay_max = 2;
-@@ -3112,6 +3532,7 @@
+@@ -3112,6 +3591,7 @@
      #(core_period * 0.4);
      reset_both($sformatf("reset before %s", name));
      reset_mark_bounds();
@@ -482,7 +548,7 @@
      touched_lines.delete();
      seed_random();
      $display("%s: %s sequence from core cycle %0d", test_name, name, core_cycle);
-@@ -3153,6 +3574,8 @@
+@@ -3153,6 +3633,8 @@
        counter_last[i] = '0;
      reset_mark_bounds();
      marks_cold = 5000;
@@ -491,7 +557,7 @@
  
      xbar_credits = 0;
      slice_resp_credits = 0;
-@@ -3255,7 +3678,15 @@
+@@ -3255,7 +3737,15 @@
          next_sequence("clear");
          test_clear();
        end
@@ -508,10 +574,11 @@
        "latency": test_latency();
        "workload": test_workload();
        "random": test_random();
-@@ -3275,6 +3706,9 @@
+@@ -3275,6 +3765,10 @@
        "hit_rate": test_hit_rate();
        "return_slots": test_return_slots();
        "wake_pairs": test_wake_pairs();
++      "in_order_held": test_in_order_held();
 +      "error_clear": test_error_clear();
 +      "error_edge": test_error_edge();
 +      "error_resets": test_error_resets();

@@ -437,7 +437,9 @@ For a write, the addressed register is updated if it is writable, and the
 packet passes on unchanged apart from its node count. For a read, the packet
 passes on with its data replaced by the register's value.
 Other packets, and cycles without ``ring_in_valid``, pass on with their fields
-unchanged apart from the node count.
+unchanged apart from the node count. Times given below from the moment that a
+packet leaves the node count from the rising edge of ``clk_ring`` at which the
+node registers it, which is also the edge that drives it onward.
 
 .. list-table::
    :header-rows: 1

@@ -29,6 +29,10 @@ written. B-5 is a risk that the review could not confirm. B-6 to B-9 were
 found while the B0 ECO was built, each shown by an ECO or sign-off run before
 its fix.
 
+M-1 comes from a review of revision B1, the error clear made as a metal-only
+ECO with spare cells, worked through against the rest of the plan before the
+change was written.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -363,3 +367,18 @@ whose results are listed in Protocol models.
        and scan inputs of start flops on leaves with new sinks are left to
        the repair.
      - b0-3 onward (12.6 ps at FF)
+   * - M-1
+     - A first draft let the counter clear also clear the sticky fill-id
+       error bit. An error dropped at edge E is first sampled by a snapshot
+       23 to 34 ns later, and a counter clear written for profiling reaches
+       the core at about E + 20 ns, so the error is erased before any read
+       returns it. A driver that writes the counter clear after a ring reset
+       erases a kept error the same way, and an error clear in mid-measurement
+       would zero the counters and marks.
+     - serious
+     - The error has its own command, control [3], held in the ring node until
+       a copy carries it and acting at one core edge, at which a dropped fill
+       is kept. The counter clear and a ring reset leave the bit.
+     - B1 bench sequences ``error_clear``, ``error_edge`` and
+       ``error_resets`` in run test=stray_fill, first run on B0's RTL and
+       seen to fail

@@ -1566,6 +1566,61 @@ sequences, each also alone:
        misses, woken in the same cycle by widening the way mask. Only the
        older may be granted in that cycle, so both banks send their reads
 
+Revision B1's bench is B0's with ``eco/b1/tb.patch``. Its ring model takes a
+control write with bit 3 as an error clear. A status read that leaves the node
+at most 3 ring cycles after the clear packet must return the bit from before
+it, and one that leaves it 32 or more ring cycles after must return 0 unless
+the run has raised the error again. The ``stray_fill`` run goes on with three
+sequences, and the ``marks`` run with a fourth, each also alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - sequence
+     - covers
+   * - ``error_clear``
+     - bit 3 reads as 0, also with a way mask. An error, then an error clear
+       followed in the next ring cycle by a control write without bit 3, at
+       eight phases of the copy loop in a stream of hits, with reads 1 and 3
+       ring cycles after the clear packet (1) and 32 after (0). A counter clear
+       written at once after an error, before any read returned it, and one
+       after a read (the bit stays 1, counters and marks read 0). An error
+       clear that leaves counters and marks as they were, bits 1 and 3 in one
+       write, and an error after the clear (M-1)
+   * - ``error_edge``
+     - an error clear at two phases of the copy loop and a stray fill taken
+       from 8 core cycles before the edge that samples the clear packet to
+       152 after it, one trial every 8 cycles, and every cycle around the
+       change at one phase. A fill taken up to 5 cycles after that edge must
+       be cleared and one taken 139 or more after it kept, and the outcome may
+       change only once, from cleared to kept (M-1)
+   * - ``error_resets``
+     - a ring reset 1 ns after the edge that samples an error clear, with
+       reads at the first edge that takes packets (0) and 32 ring cycles later
+       (the error kept), then a counter clear (kept) and an error clear (0).
+       Core resets in a stream of hits with misses held, with an error clear
+       sampled while ``rst_core_n`` is low, reads while it is low and at the
+       first ring edge after the release (the last copy), 32 ring cycles
+       later (0), and a stray fill at the first edge that the slice allows,
+       with and without the held clear. Without it the error is kept, with it
+       either outcome is allowed, and an error after the held clear's edge is
+       kept (M-1). Then a reset of each domain with ``test_mode`` high, which
+       passes the pin around the synchronizer and still resets that domain
+       alone
+   * - ``in_order_held``
+     - in-order issue set and a full queue of misses in each bank in turn,
+       with the fills held. Only the oldest entry may issue, so exactly one
+       memory read leaves until its fill is released, and then eight in all
+
+The bounds of ``error_edge`` follow from the Error clear section of Fennec-L2S
+interface. The clear's edge comes 1 to 16 ring cycles after the packet leaves
+the node, at or one ring cycle after the edge that samples it, and a fill is
+dropped in the cycle after the edge that takes it. Both bounds keep two core
+cycles to spare. The ports do not show the clear's edge itself, so the rule
+that a fill dropped in the cycle that the edge ends is kept is checked only as
+far as the outcome changes once within those bounds.
+
 A reset of either domain must also reset the other domain's half of the copy
 loops, which no port shows. The sign-off bench may not reach inside the
 design, so ``make b0-loop-reset`` wraps the ``marks``, ``core_reset`` and
@@ -1573,7 +1628,9 @@ design, so ``make b0-loop-reset`` wraps the ``marks``, ``core_reset`` and
 read 0 at every edge of the other domain's clock once the reset has been low
 for 3 of its cycles, and as the reset rises. ``make b0-bench-cases`` shows the
 check failing on copies of the RTL in which either synchronized reset level
-stays high.
+stays high. ``make b1-loop-reset`` and ``make b1-bench-cases`` do the same for
+revision B1 over the ``stray_fill``, ``core_reset`` and ``ring`` runs of its
+bench, since ``stray_fill`` now holds an error clear over each domain's reset.
 
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

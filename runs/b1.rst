@@ -140,7 +140,7 @@ later. In the loop reset check's build the fill taken 10 core edges after the sa
 at 9 cleared, so the clear acted about 11 core edges (1.4 ring cycles) after that edge. This lies inside the
 window only if the packet leaves the node at the edge that samples it, which the interface's words leave open.
 
-b1-gatesim ran ``signoff run signoff/fennec_l2s_b1.toml --only gatesim -j 4`` at b2564af on the netlist of ``make
-b1-synth``. All twelve runs passed on it from the three random starts and from all ones, with the same edge
-outcomes as b1-function. The check failed on its final netlist, since B1's ECO layout (``build/b1_eco``) does not
-exist yet, so the runs on a B1 layout remain to be done.
+b1-gatesim ran ``signoff run signoff/fennec_l2s_b1.toml --only gatesim -j 4`` with a007b24's bench on the netlist
+of ``make b1-synth``. All twelve runs passed on it from the three random starts and from all ones, with the same
+edge outcomes as b1-function. The check failed on its final netlist, since B1's ECO layout (``build/b1_eco``) does
+not exist yet, so the runs on a B1 layout remain to be done.

@@ -29,9 +29,11 @@ written. B-5 is a risk that the review could not confirm. B-6 to B-9 were
 found while the B0 ECO was built, each shown by an ECO or sign-off run before
 its fix.
 
-M-1 comes from a review of revision B1, the error clear made as a metal-only
-ECO with spare cells, worked through against the rest of the plan before the
-change was written.
+M-1 to M-5 and the minor points after them come from a review of revision
+B1, the error clear made as a metal-only ECO with spare cells, worked through
+against the rest of the plan before the change was written. M-6 to M-9 were
+found while the spares and the B1 ECO were built, each shown by a run before
+its fix.
 
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
@@ -382,3 +384,96 @@ whose results are listed in Protocol models.
      - B1 bench sequences ``error_clear``, ``error_edge`` and
        ``error_resets`` in run test=stray_fill, first run on B0's RTL and
        seen to fail
+   * - M-2
+     - A spare keep-out of every channel between macros left the horizontal
+       gap and the centre column, where the counters, ring node and return
+       buffer's control sit, without groups, so their doubled density could
+       not be met and the ring node's nearest group stood about 36 um away.
+     - serious
+     - Only the macros' halos, the pin-edge keep-outs and the bus repeater
+       bands are kept out, the count follows from a covering of the placed
+       rows, and the 25 um bound (17.7 um in the doubled regions) is checked
+       by script on each B0 layout.
+     - ``make b0-spares-check``, ``b0-spares-check-1g`` (worst 23.2 and
+       23.3 um), ``make spares-cases``
+   * - M-3
+     - A plain incremental detailed route also moves neighbouring nets and
+       clock trunks, wire type FIXED does not stop it, and lowering the top
+       layer on a routed database stops at old guides, so M5 to M9 would
+       change.
+     - serious
+     - The touched nets are routed in a session of their own, opened from
+       the patched DEF with every other net's wiring held as special wiring,
+       and spliced into the patched DEF. A touched net that had been wired
+       above M4 is a listed exception.
+     - each B1 sign-off's frozen check with M5 to M9 and V4 to V8 held
+   * - M-4
+     - B1's base-layer check compares only with a rebuilt B0 start, so a
+       tool or kit update that moved one repair cell or spare would pass
+       while B1's masks no longer fit the released base.
+     - serious
+     - A committed digest of each B0 base (masters, places, orientations,
+       fill), compared with the rebuilt start before the ECO, which stops on
+       any difference.
+     - ``make b1-eco`` and ``b1-eco-1g`` (first step), ``make digest-cases``
+   * - M-5
+     - A spare flop used with its scan enable and scan input left tied is
+       outside every chain, which nothing would notice, since sign-off does
+       not trace chains.
+     - serious
+     - A used spare flop's scan enable joins ``scan_en`` and it is spliced
+       into the nearest chain of its domain and clock-gate group, in metal.
+       The floorplan check counts a spare flop with a live clock among the
+       scan flops that must be chained.
+     - ``make b1-checks``, ``b1-checks-1g`` (scan shift through all 16
+       chains, chain 0 at 776 and chain 15 at 197 flops);
+       ``make check-cases``
+   * - minor
+     - The error clear acts at one core edge, so an error at the next edge is
+       kept; the wait before a status read shows the clear; every spare is
+       LVT, so the grade's SLVT share cannot rise; the 5 ps allowance applies
+       to setup only.
+     - minor
+     - All stated in the interface's Error clear section and the plan's
+       budgets; hold keeps B0's sign-off margin.
+     - B1 bench run test=stray_fill, ``make b1-own-checks``,
+       ``b1-path-classes``
+   * - M-6
+     - The nearest spare buffer stood 16 um (800 MHz) and 21 um (grade)
+       from the core reset synchronizer's select gate, so buffering B0's
+       reset tap loaded the gate more than the tap had: memory-side outputs
+       8 and 12 ps worse in a trial ECO.
+     - serious
+     - The spare covering plans its first group beside the select gate (1.0
+       and 0.9 um away).
+     - ``make b1-path-classes``, ``b1-path-classes-1g``: memory-side
+       outputs +1.9 and +14.4 ps
+   * - M-7
+     - In a trial the patch tapped two of B0's weakest decode gates (xp33)
+       in the ring node, and the grade's read multiplexer class lost 82 ps.
+       Random samples at a flat density also took the control write decode
+       for a constant, so it was never matched.
+     - minor
+     - Leaves are drawn with each bus mostly 0, mostly 1 or even in blocks,
+       and equal base nets are taken wired low, then above the weakest
+       drives, then nearest the register's unit.
+     - ``make b1-path-classes-1g``: read multiplexer within 0.7 ps
+   * - M-8
+     - The spare flops keep their spare names, and the equivalence checks
+       found no partner for the three new registers. Naming the flops after
+       the registers made sign-off count three cells removed and three added
+       against goals of none.
+     - serious
+     - Each new register's output net takes the register's name, by which
+       equiv pairs and proves it; rtl reads such a net as a true output of
+       an inverting flop, so the three are listed as retimed there, and the
+       B1 netlist is proved against the B1 RTL by ``make b1-equivalence``.
+     - each B1 sign-off's equiv, rtl and goals checks
+   * - M-9
+     - The plan's two flops for the error clear leave out the bit that the
+       configuration copy carries. Without it the core would sample a
+       command that can change while the copy is on its way.
+     - minor
+     - Three flops: the held command, the carried bit and the core's copy.
+     - B1 bench run test=stray_fill; sign-off's crossings check on the
+       carried bit

@@ -1,7 +1,7 @@
 CI := build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g ci-b0
+.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g ci-b0 ci-b1
 
 # each step records its own verdict, so that one failure does not hide the others
 ci:
@@ -16,6 +16,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-kit && touch $(CI)/kit.passed || touch $(CI)/kit.failed
 	-@$(MAKE) --no-print-directory ci-1g && touch $(CI)/grade_1g.passed || touch $(CI)/grade_1g.failed
 	-@$(MAKE) --no-print-directory ci-b0 && touch $(CI)/revision_b0.passed || touch $(CI)/revision_b0.failed
+	-@$(MAKE) --no-print-directory ci-b1 && touch $(CI)/revision_b1.passed || touch $(CI)/revision_b1.failed
 	-@df -Pk build/. | awk 'NR == 2 { printf "ci: %d GiB free under build/ after the steps\n", $$4 / 1048576 }'
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
@@ -67,6 +68,12 @@ ci-1g: kit
 ci-b0: b0-sources
 	signoff run signoff/fennec_l2s_b0.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b0
 	$(MAKE) --no-print-directory b0-loop-reset b0-bench-cases
+
+# revision B1: B0's and B1's patches applied to copies, then B1's bench, mutants and coverage, and the copy loops'
+# reset check over B1's bench with its bad inputs
+ci-b1: b1-sources
+	signoff run signoff/fennec_l2s_b1.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b1
+	$(MAKE) --no-print-directory b1-loop-reset b1-bench-cases
 
 # the whole sign-off, every level of both grades and all three revisions from a clean checkout: the layout, its
 # sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its

@@ -125,6 +125,123 @@ stays unobservable. This was judged from the specification and B0's record, with
 Two draws put a mutant into B1's own logic, and ``stray_fill`` caught both: the ring node's launch condition of
 the held error clear inverted (seed 2), and the held error clear's next value inverted (seed 7).
 
+Spares beside the reset select gate
+-----------------------------------
+
+The first B1 ECO trials ran on b0-8 and b0-1g-7, the B0 bases with spares of `Revision B0`_. In them the spare
+buffer that takes B0's reset tap off the core reset synchronizer's select gate came from the nearest group, 16.2
+um from the gate at 800 MHz and 21 um in the grade, while the tap itself (``b0_tap_14``) stood 14.9 and 32.8 um
+away. The gate's load grew instead of falling (4.6 to 6.4 fF at 800 MHz, 16.7 to 19.3 fF in the grade), and the
+memory-side output class lost 7.9 and 11.5 ps, past the 5 ps allowance (M-6). The spare covering now plans its
+first group beside that gate (dfcc141), 1.0 um from it at 800 MHz and 0.9 um in the grade, and covers the rest
+as before. The bases were built again (b0-9 and b0-1g-8, ``make b0-eco`` and ``b0-eco-1g`` at dfcc141, 4
+threads, about 1.5 minutes each), with 68 groups (884 cells, 1.51% of the placed cells) and 66 groups (858 cells,
+1.71%); ``make b0-spares-check`` read a worst distance of 24.0 um in both (17.4 and 16.6 um in the doubled
+regions), and the digests, frozen exceptions and cells-added goals (1,284 to 1,584 and 1,258 to 1,558) were
+written again. Both levels were signed off with ``--record`` (b0-so-5 and b0-1g-so-5 at dfcc141, -j 7 each, side
+by side, 42 minutes): SIGNOFF PASS, 29 passed each.
+
+==========================  =====================  =====================  =====================  =====================
+figure                      800 MHz, b0-so-3       800 MHz, b0-so-5       grade, b0-1g-so-3      grade, b0-1g-so-5
+                            (no spares)            (884 spares)           (no spares)            (858 spares)
+==========================  =====================  =====================  =====================  =====================
+setup at SS                 +32.8 ps               +32.8 ps               +28.5 ps               +26.5 ps
+hold at FF / SS             +11.4 / +35.1 ps       +11.4 / +35.1 ps       +9.4 / +30.3 ps        +9.4 / +28.3 ps
+placed cells                58,416                 59,300                 50,201                 51,059
+standard-cell area          7,915 um2              8,019 um2              7,404 um2              7,505 um2
+power at SS                 144.2 mW               144.2 mW               179.6 mW               179.6 mW
+worst IR drop               1.66%                  1.66%                  1.20%                  1.20%
+utilization                 54.2%                  54.4%                  53.5%                  53.7%
+cells added / removed       599 / 92               1,483 / 92             603 / 95               1,461 / 95
+nets rerouted (frozen)      1,046                  1,200                  1,167                  1,331
+==========================  =====================  =====================  =====================  =====================
+
+The grade's setup at sign-off fell 2.0 ps against b0-1g-so-3 (and 3.1 ps against b0-1g-so-4, the spares without
+the first group), while the ECO's own figure stayed at +29.5 ps; the path was not traced. ``make b0-own-checks``
+and ``b0-own-checks-1g`` passed on both bases (frozen exceptions, banned cells, outline, pins and macros, scan
+shift with the spare flops in no chain, floorplan, SLVT share 0% and 3.7%, LEF equal to A0's, spare check, digest).
+
+The ECO
+-------
+
+``make b1-eco`` and ``make b1-eco-1g`` ran at fbc3974 on the bases of dfcc141 (b1-1 and b1-1g-1, 2 threads, about
+3 minutes each, beside the B0 sign-offs). Each first compared its base with the committed digest (PASS, 211,521
+and 203,398 instances), then found the changed registers by simulating the B0 and B1 netlists over the same
+16,384 random samples of the register and port values::
+
+    b1_patch: registers new 3 changed 1; patch of 8 gates of the new netlist, 12 base nets in
+    b1_patch: new u_counters.copy_error_clear
+    b1_patch: new u_ring_node.cfg_error_clear
+    b1_patch: new u_ring_node.error_clear
+    b1_patch: changed u_counters.fill_error_seen
+
+The patch, mapped onto the spare types alone by synthesis, used 17 spares at 800 MHz and 20 in the grade, none
+moved or resized, and old gates that drive nothing were left in place:
+
+==========================  =========================  =========================
+spares                      b1-1 (800 MHz)             b1-1g-1 (grade)
+==========================  =========================  =========================
+flops (SDFHx1)              3 of 136                   3 of 132
+INVx1                       4 of 68                    6 of 66
+OAI21xp5                    3                          2
+NOR2xp33                    2                          4
+AOI21xp5                    2                          2
+NAND2xp5, AOI22xp5          1 each                     1 each
+BUFx2 (the reset tap)       1                          1
+INVx2, BUFx4, XOR2xp5       none used                  none used
+groups used                 g30, g33, g38, g39, g45,   g24, g30, g31, g32, g36,
+                            g47                        g38, g39, g42
+nets touched and rerouted   43 (17 new, 26 rewired)    48 (20 new, 28 rewired)
+layers changed              M1 to M4, V1 to V3; M5 to  M1 to M4, V1 to V3; M5 to
+                            M7 and V4 to V6 only on    M7 and V4 to V6 only on
+                            ``_11084_`` and            ``_14831_`` (the reset
+                            ``b0_net_180``             select net)
+chain lengths               chain 0 775 to 776,        chain 0 775 to 776,
+                            chain 15 195 to 197        chain 15 195 to 197
+==========================  =========================  =========================
+
+The nets that had been wired above M4 and changed their pins are the fill-id error flop's output (``_11084_``) and
+a B0 tap of the error bit (``b0_net_180``) at 800 MHz, and the reset select net in the grade; each is routed again
+on M1 to M4 and named in the generated frozen exceptions with the used spare flops. The routing session held
+62,730 and 54,509 nets as special wiring and left no router marker; check_wiring counts one loop on a tie net that
+the session rerouted (``spare_g45_tie_net`` at 800 MHz), which the DRC and LVS checks pass. Routing on M2 to M4
+only had left three end-of-line faults between the reset buffer's output and its tie net in the first trial; on
+M1 to M4 the session routes clean.
+
+The path classes were taken on the base and on the B1 layout with OpenROAD's extraction of each DEF (``make
+b1-path-classes``, ``b1-path-classes-1g``). Setup at SS and hold at FF, in ps:
+
+=====================  ===============  ===============  ===============  ===============
+class                  800 MHz setup    800 MHz hold     grade setup      grade hold
+=====================  ===============  ===============  ===============  ===============
+all                    +32.8 / +32.1    +11.3 / +11.3    +29.7 / +29.2    +10.2 / +9.7
+memory-side outputs    +166.7 / +168.6  +42.8 / +42.2    +64.1 / +78.5    +48.9 / +48.3
+crossbar outputs       +112.0 / +113.7  +36.2 / +35.6    +44.6 / +45.5    +35.2 / +34.5
+crossbar inputs        +98.5 / +99.8    +26.9 / +26.4    +29.7 / +29.2    +10.2 / +9.7
+room flag              +32.8 / +32.1    +26.5 / +26.4    +102.5 / +101.1  +22.4 / +22.4
+select loop            +92.8 / +92.8    +14.4 / +14.4    +90.5 / +88.9    +13.1 / +13.0
+read multiplexer       +4042.8 / +4041  +16.4 / +16.3    +4320.5 / +4320  +16.3 / +16.1
+error bit (new)        +527.7           +21.3            +409.4           +42.6
+spare flops (new)      +499.2           +24.8            +341.8           +12.5
+changed paths          +449.2           +24.3            +203.5           +18.2
+=====================  ===============  ===============  ===============  ===============
+
+The buffer beside the select gate gave the memory-side outputs back 1.9 ps at 800 MHz and 14.4 ps in the grade,
+where the B0 tap had cost 21.6. At 800 MHz every class kept its budget (``class budget: PASS``). In the grade
+every setup class did, but the crossbar inputs' hold, which is the block's worst, fell 0.5 ps and every port class
+moved with it (``class budget: FAIL (2 missed)``). The port budgets take the register nearest the mean clock
+arrival as their reference: in a trial on b0-1g-7 it changed from ``u_bank0.s3_write_back_tag[23]`` (141.66 ps) to
+``u_bank0.s3_write_data[80]`` (141.13 ps), so the one new core sink and its rerouted leaf net moved the mean by
+far less than a picosecond and the reference by 0.53 ps. Sign-off reads the grade's hold at FF as +9.7 ps on
+B1 against +9.4 ps on B0, which keeps B0's sign-off margin; the class budget's rule that the worst class loses
+nothing is missed by 0.5 ps on OpenROAD's extraction and stays open.
+
+Trials before these runs, on b0-8 and b0-1g-7, each shown by the class budget: a patch that took the first base
+net found tapped two of B0's xp33 decode gates and cost the grade's read multiplexer 82 ps (M-7); rebuilding such
+nets two gates deeper instead touched 72 nets and cost 144 ps and 7.5 ps of the marks' hold, so weak drivers are
+now only passed over where another net serves. Flat random samples had taken the control-write decode, with 2 of
+4,096 samples at 1, for a constant; samples drawn by bus in blocks give it 394.
+
 What is not checked
 -------------------
 
@@ -137,10 +254,12 @@ reset that falls after the core has taken a copy with the clear, where the clear
 
 The bounds of ``error_edge`` take the packet as leaving the node at the edge that samples it or one ring cycle
 later. In the loop reset check's build the fill taken 10 core edges after the sampling edge was kept and the one
-at 9 cleared, so the clear acted about 11 core edges (1.4 ring cycles) after that edge. This lies inside the
-window only if the packet leaves the node at the edge that samples it, which the interface's words leave open.
+at 9 cleared, so the clear acted about 11 core edges (1.4 ring cycles) after that edge. The interface now says that
+a packet leaves the node at the edge that registers it (c657b02), which puts this inside the window.
 
 b1-gatesim ran ``signoff run signoff/fennec_l2s_b1.toml --only gatesim -j 4`` with a007b24's bench on the netlist
 of ``make b1-synth``. All twelve runs passed on it from the three random starts and from all ones, with the same
 edge outcomes as b1-function. The check failed on its final netlist, since B1's ECO layout (``build/b1_eco``) does
 not exist yet, so the runs on a B1 layout remain to be done.
+
+.. _Revision B0: b0.rst

@@ -10,7 +10,10 @@ macros and about 50,000 placed cells. A 1 GHz grade, `fennec_l2s_1g`, is built f
 kit in the same outline and pins, for chips whose 16 Gb/s GDDR6 channels need the slice at 1,000 MHz.
 Revision B0 adds ring register 5, which keeps the largest demand on each bank's queue so that a derivative's
 queue depth can be chosen from measured traffic, and is carried into both released layouts by a functional ECO:
-`fennec_l2s_b0` from eco-3 and `fennec_l2s_1g_b0` from the grade's 1g-6.
+`fennec_l2s_b0` from eco-3 and `fennec_l2s_1g_b0` from the grade's 1g-6. Both B0 layouts carry spare cells, and
+revision B1 is the first change made with them: control bit 3, an error clear for the sticky fill-id error bit,
+carried into both B0 layouts by a metal-only ECO (`fennec_l2s_b1` and `fennec_l2s_1g_b1`) that uses spares and
+rewires M1 to M4 only.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
@@ -24,9 +27,10 @@ The B0 layouts (b0-7 and b0-1g-6) add about 600 cells beside the input FIFO, the
 these two layouts. Drawn by the same script at the same scale, b0-7 could not be told from eco-3, so the B0
 layouts have no picture of their own.
 
-Both B0 layouts now also carry groups of spare cells for metal-only changes: 65 groups (845 cells) in b0-8 and 63
-(819 cells) in b0-1g-7. The picture below shows b0-8's groups over its macros, pin-edge keep-outs and empty rows,
-made by `make doc/images/fennec_l2s_b0_spares.png`.
+Both B0 layouts now also carry groups of spare cells for metal-only changes: 68 groups (884 cells) in b0-9 and 66
+(858 cells) in b0-1g-8. The picture below shows b0-9's groups over its macros, pin-edge keep-outs and empty rows,
+made by `make doc/images/fennec_l2s_b0_spares.png` at 50cf998. The B1 layouts differ from these in 43 and 48
+nets, so they have no picture of their own.
 
 ![spare cell groups of the 800 MHz B0 layout](doc/images/fennec_l2s_b0_spares.png)
 

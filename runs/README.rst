@@ -102,6 +102,12 @@ b0-8        da0268d  B0 with spares  +32.5           0       +35.1 / +11.3      
 b0-1g-7     da0268d  B0 with spares  +29.5           0       +30.8 / +9.0             0    51,020
 b0-so-4     e42cbc5  B0 sign-off     +32.5           0       +35.1 / +11.4            0    59,261  54.4%
 b0-1g-so-4  e42cbc5  B0 sign-off     +29.6           0       +31.4 / +9.4             0    51,020  53.6%
+b0-9        dfcc141  B0 with spares  +32.8           0       +35.1 / +11.3            0    59,300
+b0-1g-8     dfcc141  B0 with spares  +29.5           0       +30.8 / +9.0             0    51,059
+b0-so-5     dfcc141  B0 sign-off     +32.8           0       +35.1 / +11.4            0    59,300  54.4%
+b0-1g-so-5  dfcc141  B0 sign-off     +26.5           0       +28.3 / +9.4             0    51,059  53.7%
+b1-1        fbc3974  B1 metal ECO    +32.1           0       +35.1 / +11.3            0    59,300
+b1-1g-1     fbc3974  B1 metal ECO    +29.2           0       +31.4 / +9.1             0    51,059
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -194,6 +200,9 @@ Records
 - Revision B0 (b0.rst): the bench run on A0's RTL that justified the RTL patch, the B0 bench, mutants and
   coverage, the ECO's runs on eco-3 and 1g-6 with their causes and fixes, the path classes and both sign-offs,
   and the spare cell groups of both B0 layouts with their sign-off.
+- Revision B1 (b1.rst): the bench run on B0's RTL that justified the RTL patch, the B1 bench, mutants and
+  coverage, the spare group beside the reset select gate with B0's sign-off again, the metal-only ECO of both B0
+  bases with its path classes, and both B1 sign-offs.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
@@ -206,3 +215,4 @@ Records
 .. _Power grid of the 1 GHz grade: grid_1g.rst
 .. _Releases: release.rst
 .. _Revision B0: b0.rst
+.. _Revision B1: b1.rst

@@ -242,6 +242,51 @@ nets two gates deeper instead touched 72 nets and cost 144 ps and 7.5 ps of the 
 now only passed over where another net serves. Flat random samples had taken the control-write decode, with 2 of
 4,096 samples at 1, for a constant; samples drawn by bus in blocks give it 394.
 
+Sign-off
+--------
+
+b1-so-1 and b1-1g-so-1 ran ``signoff run signoff/fennec_l2s_b1.toml --record -j 7`` and the same for
+``fennec_l2s_1g_b1`` at 48a2191, side by side (34 minutes each), on b1-1 and b1-1g-1: SIGNOFF PASS, 29 passed
+each (antenna, rebuilt, levels, faults and record not applicable; the record run wrote their figures to
+runs/signoff.csv).
+
+==========================  ==========================  ==========================
+figure                      b1-so-1 (800 MHz)           b1-1g-so-1 (grade)
+==========================  ==========================  ==========================
+setup at SS                 +32.2 ps (B0 +32.8)         +29.6 ps (B0 +26.5)
+hold at FF / SS             +11.4 / +35.1 ps (B0 the    +9.7 / +31.4 ps (B0 +9.4 /
+                            same)                       +28.3)
+static IR drop VDD / VSS    1.61% / 1.66%               1.20% / 1.16%
+placed cells, cell area     59,300, 8,019 um2           51,059, 7,505 um2
+power at SS                 144.2 mW                    179.6 mW
+cells added, removed,       0, 0, 0, 0                  0, 0, 0, 0
+moved, resized
+nets rerouted (frozen)      43                          48
+mutants, all / control      27 of 30 / 19 of 20         27 of 30 / 19 of 20
+coverage                    674 of 674 lines, 225 of    the same RTL
+                            225 branches
+==========================  ==========================  ==========================
+
+The frozen check held the ports, pins, pin order, outline, base layers and clock tree, and M5 to M9 with V4 to V8,
+with the generated exceptions::
+
+    note: clock_tree: frozen.except allows 3 changes
+    note: layer/M5: frozen.except allows 2 changes
+    note: layer/V4: frozen.except allows 2 changes
+
+equiv proved 11,287 of 11,287 registers' next states and 615 outputs equal to the synthesized netlist, pairing the
+three new registers by their output nets, and rtl did the same against the B1 RTL with them listed as retimed.
+``make b1-equivalence`` and ``b1-equivalence-1g`` proved both B1 netlists equal to the B1 RTL (EQUIVALENT, exit
+0). The mutant survivors are the four of A0's logic that B0's record lists (8, 16, 30, 112).
+
+``make b1-own-checks`` passed at 800 MHz: frozen exceptions equal to the ECO's reports, the class budget, no banned
+cell, outline, pins and macros as the base's, scan shift through all 16 chains with chain 0 at 776 and chain 15 at
+197 flops, the floorplan check with 3 used spare flops chained and 133 unused in none, SLVT 0%, and the LEF equal
+to A0's (1,306 pins, 1,367 shapes). ``make b1-own-checks-1g`` passed the same checks (SLVT 3.7%, 129 unused spare
+flops) but the class budget, which misses by 0.5 ps on the port classes' hold as above. ``make b1-cases`` saw the
+class budget, the frozen list, the splice and the patch fail on their bad inputs. The hand-off views of both B1
+layouts were written by ``make b1-handoff`` and ``b1-handoff-1g``.
+
 What is not checked
 -------------------
 
@@ -259,7 +304,7 @@ a packet leaves the node at the edge that registers it (c657b02), which puts thi
 
 b1-gatesim ran ``signoff run signoff/fennec_l2s_b1.toml --only gatesim -j 4`` with a007b24's bench on the netlist
 of ``make b1-synth``. All twelve runs passed on it from the three random starts and from all ones, with the same
-edge outcomes as b1-function. The check failed on its final netlist, since B1's ECO layout (``build/b1_eco``) does
-not exist yet, so the runs on a B1 layout remain to be done.
+edge outcomes as b1-function. The check failed on its final netlist, since B1's ECO layout (``build/b1_eco``) did
+not exist yet; the whole sign-offs below ran the twelve runs on both B1 layouts' netlists too (gatesim 24 of 24).
 
 .. _Revision B0: b0.rst

@@ -45,6 +45,21 @@ fennec_l2s_1g_b0,setup_slack_ns,0.026546
 fennec_l2s_1g_b0,synth_cells,38725
 fennec_l2s_1g_b0,timed_endpoints,54074
 fennec_l2s_1g_b0,wire_length_um,970263
+fennec_l2s_1g_b1,bench_hit_latency_cycles,9
+fennec_l2s_1g_b1,bench_hits_per_cycle,0.999
+fennec_l2s_1g_b1,cell_area_um2,7504.73
+fennec_l2s_1g_b1,core_area_um2,71157.2
+fennec_l2s_1g_b1,die_area_um2,73544.6
+fennec_l2s_1g_b1,excepted_endpoints,556
+fennec_l2s_1g_b1,exceptions,15
+fennec_l2s_1g_b1,hold_slack_ns,0.009659
+fennec_l2s_1g_b1,max_delays_ns,1
+fennec_l2s_1g_b1,period_ns,1
+fennec_l2s_1g_b1,power_mw,179.615
+fennec_l2s_1g_b1,setup_slack_ns,0.029608
+fennec_l2s_1g_b1,synth_cells,38679
+fennec_l2s_1g_b1,timed_endpoints,54086
+fennec_l2s_1g_b1,wire_length_um,970826
 fennec_l2s_b0,b0_nets_rerouted,1200
 fennec_l2s_b0,bench_hit_latency_cycles,9
 fennec_l2s_b0,bench_hits_per_cycle,0.999
@@ -61,6 +76,21 @@ fennec_l2s_b0,setup_slack_ns,0.032795
 fennec_l2s_b0,synth_cells,38700
 fennec_l2s_b0,timed_endpoints,54074
 fennec_l2s_b0,wire_length_um,958490
+fennec_l2s_b1,bench_hit_latency_cycles,9
+fennec_l2s_b1,bench_hits_per_cycle,0.999
+fennec_l2s_b1,cell_area_um2,8019.39
+fennec_l2s_b1,core_area_um2,71157.2
+fennec_l2s_b1,die_area_um2,73544.6
+fennec_l2s_b1,excepted_endpoints,556
+fennec_l2s_b1,exceptions,15
+fennec_l2s_b1,hold_slack_ns,0.011376
+fennec_l2s_b1,max_delays_ns,1.25
+fennec_l2s_b1,period_ns,1.25
+fennec_l2s_b1,power_mw,144.206
+fennec_l2s_b1,setup_slack_ns,0.032153
+fennec_l2s_b1,synth_cells,38697
+fennec_l2s_b1,timed_endpoints,54086
+fennec_l2s_b1,wire_length_um,959138
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
 fennec_l2s_eco,cell_area_um2,7854.76

@@ -51,9 +51,12 @@ runs/ and the tools README, except these, which add checks and leave every layou
 counts and the whole worst memory-side output path in B0's path classes (5e915ec), the copy loops' reset check
 (cb79079) and the CI space check (03e7762), both in CI, and five more sequences in B0's bench (755eaf1). B0's
 two levels were signed off again on the new bench (b0-so-3 and b0-1g-so-3 at 3da598f, SIGNOFF PASS, 30 passed
-each). The spare cell groups, from 6ac8fa5 on, change both B0 layouts (b0-8 and b0-1g-7, signed off
-as b0-so-4 and b0-1g-so-4 at e42cbc5, SIGNOFF PASS, 28 passed each); release 1.2's B0 layouts still build from
-its own commit.
+each). The spare cell groups, from 6ac8fa5 on, change both B0 layouts (b0-9 and b0-1g-8 from dfcc141, signed
+off as b0-so-5 and b0-1g-so-5, SIGNOFF PASS, 29 passed each), and revision B1, from 4e0a6ba on, adds its two
+levels (b1-so-1 and b1-1g-so-1 at 48a2191, SIGNOFF PASS, 29 passed each); release 1.2's B0 layouts still build
+from its own commit. Release 1.3, which re-issues B0 with spares and adds B1, has not been run: its release
+run (CI, A0's layouts byte for byte, both B0 bases against their digests, `make signoff` over all seven levels,
+every hand-off view and `signoff run --release` on the seven configurations) is open below.
 
 ## Targets and results
 
@@ -63,8 +66,9 @@ are judged at SS. The frozen layout is timed on the installed kit and the ECO's 
 capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have typical timing views only, so
 paths that touch a macro, the macro power and the IR drop are estimates. The 1 GHz grade is built and timed on
 the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
-specification, section 1 GHz grade). The B0 levels are timed on the late kit with their grade's targets.
-runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-4 and b0-1g-so-4.
+specification, section 1 GHz grade). The B0 and B1 levels are timed on the late kit with their grade's targets.
+runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-5, b0-1g-so-5, b1-so-1 and
+b1-1g-so-1.
 
 Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
 specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
@@ -72,29 +76,29 @@ grade, 85 mW) to the macro's own Liberty power at the workload's activity, so th
 block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty views, and of the grade's
 179.5 mW 85 mW and 78.3 mW. The static IR drop is computed from the same power of each instance.
 
-| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz, b0-7 (b0-so-2) | B0 of the 1 GHz grade, b0-1g-6 (b0-1g-so-2) |
-|---|---|---|---|---| --- | --- |
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +28.5 ps |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, worst input +28.5 ps, port skew 12 ps |
-| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS | slew 39 ps at TT, latency 256 ps at SS; tree unchanged but for 80 new sinks on its leaf nets (frozen check) | slew 38 ps at TT, latency 252 ps at SS; tree unchanged but for 80 new sinks (frozen check) |
-| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) | unchanged (frozen check), 54.2% routed | unchanged (frozen check), 53.5% routed |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
-| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) |
-| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS |
-| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 58,416 | 50,201 |
-| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 7,915 um2 | 7,404 um2 |
-| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved |
-| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) |
-| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS |
-| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) |
-| ECO changes | reported | | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 599 added, 92 removed, 0 resized, 0 moved, 933 nets rerouted by the ECO's own count (b0-7); 1,046 by the frozen check and `make b0-net-changes` | 603 added, 95 removed, 0 resized, 0 moved, 1,034 nets rerouted by the ECO's own count (b0-1g-6); 1,167 by the frozen check and `make b0-net-changes-1g` |
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz with spares, b0-9 (b0-so-5) | B0 of the 1 GHz grade with spares, b0-1g-8 (b0-1g-so-5) | B1 at 800 MHz, b1-1 (b1-so-1) | B1 of the 1 GHz grade, b1-1g-1 (b1-1g-so-1) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +26.5 ps | setup slack +32.2 ps | 1,000 ps: setup slack +29.6 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.7 ps (FF) |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps | setup slack +811 ps, hold +11.4 ps; chains 0 and 15 at 776 and 197 flops | setup slack +631 ps, hold +9.7 ps; chains 0 and 15 at 776 and 197 flops |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps |
+| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns | the same 15 exceptions, and the carried error clear as a qualified crossing | the same 15 exceptions, longest bound 1.0 ns |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS | slew 39 ps at TT, latency 256 ps at SS; tree unchanged but for 80 new sinks on its leaf nets (frozen check); spare flops tied off it | slew 38 ps at TT, latency 252 ps at SS; tree unchanged but for 80 new sinks (frozen check); spare flops tied off it | unchanged but for 3 spare flops on leaf nets (frozen check) | unchanged but for 3 spare flops on leaf nets (frozen check) |
+| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) | unchanged (frozen check), 54.4% routed | unchanged (frozen check), 53.7% routed | unchanged, every cell and fill in place (frozen check, base layers) | unchanged, every cell and fill in place (frozen check, base layers) |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 2 listed nets; 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 1 listed net; 0 router markers, 0 DRC violations |
+| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) | 0% (`make b1-own-checks`) | 3.7% (`make b1-own-checks-1g`) |
+| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 59,300, 884 of them spares | 51,059, 858 of them spares | 59,300 (17 spares used) | 51,059 (20 spares used) |
+| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 8,019 um2 | 7,505 um2 | 8,019 um2 | 7,505 um2 |
+| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved | 20, unmoved | 20, unmoved |
+| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) | 9 cycles (B1 bench run test=latency) | 9 cycles (B1 bench run test=latency) |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B1 bench run test=workload) | 0.999 (B1 bench run test=workload) |
+| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS | 144.2 mW at SS | 179.6 mW at SS |
+| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) | 0 (`make b1-own-checks`) | 0 (`make b1-own-checks-1g`) |
+| ECO changes | reported |  | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 1,483 added (599 of the ECO, 884 spares), 92 removed, 0 resized, 0 moved, 1,200 nets rerouted (frozen check, b0-so-5); 68 spare groups, worst distance 24.0 um (`make b0-spares-check`) | 1,461 added (603 of the ECO, 858 spares), 95 removed, 0 resized, 0 moved, 1,331 nets rerouted (frozen check, b0-1g-so-5); 66 spare groups, worst distance 24.0 um | 0 added, removed, resized or moved; 43 nets rerouted (17 new); memory-side outputs +1.9 ps against B0 (`make b1-path-classes`) | 0 added, removed, resized or moved; 48 nets rerouted (20 new); memory-side outputs +14.4 ps against B0 (`make b1-path-classes-1g`) |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -109,7 +113,8 @@ flow's final figures, the 1 GHz grade, revision B0, comments or the documents, a
 rebuild route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5, release-3). The
 grade's settings apply only where `GRADE_TCL` names them. Revision B0's RTL and bench changes are patches in
 `eco/b0` that make applies to copies under `build/b0/src`, so `rtl/` and `tb/` stay as released and A0's three
-layouts still rebuild byte for byte from the same checkout (release-3).
+layouts still rebuild byte for byte from the same checkout (release-3). Revision B1's patches in `eco/b1` are
+applied after B0's to copies under `build/b1/src`.
 
 Closed:
 
@@ -166,14 +171,29 @@ Closed:
   classes within 2.6 ps of A0; both levels signed off (b0-so-2 and b0-1g-so-2, SIGNOFF PASS, 29 passed each, and b0-so-3 and
   b0-1g-so-3 on the final bench, 30 passed each)
   with their own checks and hand-off views; B0's bench, mutants and coverage in CI.
-- Spare cells in both B0 layouts ([runs/b0.rst](runs/b0.rst), section Spare cells): a stage of their own after
-  the B0 ECO's routed repair, whose database equals the released flow's at that point; groups of twelve LVT
-  spares and a tie cell, at most 24.0 and 24.1 um from any point of the rows (25 um allowed) and 16.7 um in the
-  doubled regions (17.7 allowed), out of the halos, pin-edge strips and the bus repeater bands; the spare check
-  and its six bad layouts (`make b0-spares-check`, `spares-cases`); committed digests of both bases with a
-  compare that names the first differing instance (`make b0-digest-compare`, `digest-cases`); both levels signed
-  off again with the spares (b0-so-4 and b0-1g-so-4, SIGNOFF PASS, 28 passed each, the lock not compared from
-  this checkout), setup +32.5 and +29.6 ps, hold +11.4 and +9.4 ps, power and IR drop as before.
+- Spare cells in both B0 layouts ([runs/b0.rst](runs/b0.rst), section Spare cells, and
+  [runs/b1.rst](runs/b1.rst)): a stage of their own after the B0 ECO's routed repair, whose database equals the
+  released flow's at that point; groups of twelve LVT spares and a tie cell, the first beside the core reset
+  synchronizer's select gate; 68 groups (884 cells) and 66 (858), at most 24.0 um from any point of the rows in
+  both (25 um allowed) and 17.4 and 16.6 um in the doubled regions (17.7 allowed), out of the halos, pin-edge
+  strips and the bus repeater bands; the spare check and its six bad layouts (`make b0-spares-check`,
+  `spares-cases`); committed digests of both bases with a compare that names the first differing instance
+  (`make b0-digest-compare`, `digest-cases`); both levels signed off with the spares (b0-so-5 and b0-1g-so-5 at
+  dfcc141, SIGNOFF PASS, 29 passed each), setup +32.8 and +26.5 ps, hold +11.4 and +9.4 ps, power and IR drop
+  as before, and their own checks with the spare check and digest compare.
+- Revision B1, the error clear of control bit 3 ([runs/b1.rst](runs/b1.rst)): specified in the interface
+  (section Error clear) and the specification, reviewed (M-1 to M-5 and the minor points, with the later findings
+  M-6 to M-9); the RTL and bench changes as patches in `eco/b1` applied after B0's; the bench's new sequences
+  failed on B0's RTL and pass on B1's, mutants 27 of 30 and 19 of 20, 674 of 674 lines and 225 of 225 branches,
+  two more sequences for survivors of further draws, and the copy loops' reset check over B1's bench (`make
+  b1-loop-reset`); the reference model with the command; the metal-only ECO of both B0 bases (`make b1-eco`,
+  `b1-eco-1g`), which checks the base's digest, finds the three new registers and the changed error bit, maps
+  the patch onto spares (17 and 20 used), and routes 43 and 48 nets on M1 to M4 in a session of their own; both
+  levels signed off (b1-so-1 and b1-1g-so-1 at 48a2191, SIGNOFF PASS, 29 passed each) with 0 cells added,
+  removed, moved or resized and M5 to M9 held but for the listed nets; setup +32.2 and +29.6 ps, hold +11.4
+  and +9.7 ps; own checks with scan shift at the new chain lengths and the LEF equal to A0's, and the B1
+  netlists proved against the B1 RTL (`make b1-equivalence`); hand-off views of both B1 layouts; B1's bench,
+  mutants, coverage and loop reset check in CI.
 - The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
   `b0-net-changes-1g`): 32,082 in eco-3, 1,046 in b0-7 and 1,167 in b0-1g-6, the frozen check's figures. The
   ECOs' own lists leave out removed nets and nets whose jogs the router moved without changing their length,
@@ -214,16 +234,32 @@ Open:
   count. The short-burst check reads a range (4 to 8), and marks in random traffic are checked against an
   upper bound only; the bench is at sign-off's limit of twelve runs. The
   grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left) to the reset tap's load on the core reset
-  synchronizer, which was left in place. The
+  synchronizer, which B1 buffers off the gate (+14.4 ps back in b1-1g-1). The
   leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.
+- Release 1.3 has not been run from a clean clone (CI, A0's three layouts byte for byte, both B0 bases against
+  their digests, `make signoff` over all seven levels, the hand-off views of every layout and `signoff run
+  --release` on the seven configurations). The re-issued B0 bases and both B1 levels were signed off in this
+  checkout only, and their builds were not repeated.
+- Revision B1's class budget misses by 0.5 ps in the grade: the crossbar inputs' hold, the grade's worst, fell
+  from +10.2 to +9.7 ps on OpenROAD's extraction, and every port class moved with it, because the port budgets'
+  reference register (the one nearest the mean clock arrival) changed when the new core sink and its rerouted
+  leaf net moved the mean. Sign-off reads +9.7 ps against B0's +9.4 ps, but the rule that the worst class loses
+  nothing is not met, and `make b1-own-checks-1g` fails on it.
+- Revision B1: the ports do not show the edge at which an error clear acts, so the bench checks only one change
+  of outcome inside the window; two clears before the first is carried, a ring reset after the core took the
+  clear, and the held clear's action after a core reset are not checked ([runs/b1.rst](runs/b1.rst)). The
+  three new registers are compared by rtl's random runs, listed as retimed, since rtl reads the output nets
+  that name them as true outputs of inverting flops; equiv and `make b1-equivalence` prove them. The grade's
+  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), not traced. Each B1 level is one run, and a
+  check_wiring loop on one rerouted tie net at 800 MHz was left in place.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revision B0's bench, mutants and coverage on its patched copy with the copy loops' reset check. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revisions B0's and B1's benches, mutants and coverage on their patched copies with the copy loops' reset checks. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | every level of both grades and both revisions: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`, `make b0-signoff` and `make b0-signoff-1g`; the exit status covers them all |
+| `make signoff` | all seven levels of both grades and three revisions: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`, `make b0-signoff`, `make b0-signoff-1g`, `make b1-signoff` and `make b1-signoff-1g`; the exit status covers them all |
 | `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
 | `make signoff-1g` | the 1 GHz grade's layout, its whole sign-off on the late kit and `make checks-1g` |
 | `make path-classes` | setup slack by path class at placement and on the final layout (`path-classes-1g` for the grade; `CLASS_SPEF` reads another extraction) |
@@ -249,6 +285,14 @@ Open:
 | `make b0-digest`, `make b0-digest-compare`, `make b0-digest-compare-1g` | writes the committed digests of both B0 bases (`eco/b0/base_800.digest.gz`, `eco/b0/base_1g.digest.gz`), and compares a rebuilt base with its digest, stopping at the first differing instance; `make digest-cases` moves one cell |
 | `make doc/images/fennec_l2s_b0_spares.png` | the 800 MHz B0 layout with its spare groups highlighted |
 | `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
+| `make b1-sources`, `make b1-synth`, `make b1-synth-1g`, `make b1-equivalence`, `make b1-equivalence-1g` | revision B1's RTL and bench under `build/b1/src` (B0's patches, then those of `eco/b1`), its synthesis on the late kit at each grade's period, and the proof of each netlist against the B1 RTL |
+| `make b1-eco`, `make b1-eco-1g` | the metal-only ECO of each B0 base with spares: the digest compare, the register comparison and the patch, its mapping onto spare types, the spares' connections, the touched nets' routing in a session of their own and the final layout, under `build/b1_eco` and `build/b1_eco_1g` |
+| `make b1-signoff`, `make b1-signoff-1g` | each B1 level's ECO, its whole sign-off and its own checks (`make b1-own-checks`, `b1-own-checks-1g`: frozen exceptions, path class budgets, banned cells, the base's outline, pins and macros, scan shift at the new chain lengths, floorplan with the used spare flops chained, SLVT share, the LEF against A0's) |
+| `make b1-path-classes`, `b1-path-classes-1g` | setup and hold by path class on the B0 base and the B1 layout, and the ECO's budgets on them |
+| `make b1-frozen`, `make b1-net-changes`, `b1-net-changes-1g` | rewrites the generated frozen exceptions of both B1 layouts from the ECO's reports; counts the nets that B1 added and rewired against its base, with the layers whose shapes changed |
+| `make b1-handoff`, `make b1-handoff-1g` | the hand-off views of each B1 layout in its `handoff` folder |
+| `make b1-cases` | the bad inputs of B1's own checks: a class past its setup allowance, a stale exception list, a touched net that no DEF holds and a patch of a netlist against itself |
+| `make b1-loop-reset`, `make b1-bench-cases` | the copy loops' reset rule over three runs of B1's bench, and its failure on copies of B1's RTL that break it |
 | `make b0-loop-reset`, `make b0-bench-cases` | the rule that each domain's reset also resets the other domain's half of the copy loops, read inside the slice over three runs of B0's bench, and the same runs on copies of the RTL that break it |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,

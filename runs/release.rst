@@ -1,3 +1,43 @@
+Towards release 1.3
+===================
+
+Release 1.3 is to re-issue revision B0 with spare cells and add revision B1. Its whole release run has not been
+made. Rel-1.3a ran its first steps from a clean clone of 2d114c6, with an empty home folder and an empty
+``build/`` (a link to an empty cache folder), beside the project's usual place:
+
+#. ``bash .ci/run``, which installs what CI uses and calls ``make ci``
+#. ``make layout eco layout-1g``, then ``make b0-eco b0-eco-1g b0-digest-compare b0-digest-compare-1g b1-synth
+   b1-synth-1g b1-eco b1-eco-1g``, at the committed thread counts
+#. ``signoff run signoff/NAME.toml --release -j 7`` on ``fennec_l2s_b1`` and ``fennec_l2s_1g_b1``, side by side,
+   then on ``fennec_l2s_b0`` and ``fennec_l2s_1g_b0``
+
+=========================================  ====================================================================
+step                                       result
+=========================================  ====================================================================
+``make ci``                                ci: 10 passed, 0 failed (B0's and B1's benches, mutants and
+                                           coverage among them), 18.4 minutes
+A0's layouts                               route-11, eco-3 and 1g-6 rebuilt byte for byte (final DEF MD5
+                                           ee192b4f, d41ddc72, 71ae633b), 6.9 minutes
+B0 bases                                   b0-9 and b0-1g-8 rebuilt byte for byte (9a10da9d, 638fdbce), and
+                                           both equal to their committed digests
+B1 layouts                                 b1-1 and b1-1g-1 rebuilt byte for byte (d7e708b1, fe784464), the
+                                           B1 ECO at 4 threads where b1-1 and b1-1g-1 were built at 2
+``--release`` on ``fennec_l2s_b1``         SIGNOFF PASS, 30 passed, record 17 of 17, mutants 27 of 30 and 19
+                                           of 20, 36 minutes
+``--release`` on ``fennec_l2s_1g_b1``      SIGNOFF PASS, 30 passed, record 17 of 17, mutants 27 of 30 and 19
+                                           of 20, 37 minutes
+``--release`` on ``fennec_l2s_b0``         SIGNOFF PASS, 30 passed, record 18 of 18, mutants 26 of 30 and 19
+                                           of 20 (mutant 0's proof did not finish, as in B0's record), 34
+                                           minutes, after the two B1 runs
+``--release`` on ``fennec_l2s_1g_b0``      SIGNOFF PASS, 30 passed, record 18 of 18, mutants 27 of 30 and 19
+                                           of 20, 34 minutes
+=========================================  ====================================================================
+
+Not run in rel-1.3a, and so still open for release 1.3: ``make signoff`` over all seven levels with the own
+checks in the clean clone (``make b1-own-checks-1g`` would fail on the class budget, see the B1 run record),
+the hand-off views of every layout, and ``signoff run --release`` on ``fennec_l2s``, ``fennec_l2s_eco`` and
+``fennec_l2s_1g``, whose layouts rebuilt byte for byte and whose sign-off last ran in release-3.
+
 Release 1.2
 ===========
 

@@ -54,9 +54,11 @@ two levels were signed off again on the new bench (b0-so-3 and b0-1g-so-3 at 3da
 each). The spare cell groups, from 6ac8fa5 on, change both B0 layouts (b0-9 and b0-1g-8 from dfcc141, signed
 off as b0-so-5 and b0-1g-so-5, SIGNOFF PASS, 29 passed each), and revision B1, from 4e0a6ba on, adds its two
 levels (b1-so-1 and b1-1g-so-1 at 48a2191, SIGNOFF PASS, 29 passed each); release 1.2's B0 layouts still build
-from its own commit. Release 1.3, which re-issues B0 with spares and adds B1, has not been run: its release
-run (CI, A0's layouts byte for byte, both B0 bases against their digests, `make signoff` over all seven levels,
-every hand-off view and `signoff run --release` on the seven configurations) is open below.
+from its own commit. Release 1.3, which re-issues B0 with spares and adds B1, has not been made. Its first steps
+ran from a clean clone of 2d114c6 (rel-1.3a, [runs/release.rst](runs/release.rst)): CI passed (10 of 10), all
+seven layouts rebuilt byte for byte with both B0 bases equal to their digests, and `signoff run --release` gave
+SIGNOFF PASS on both B1 and both B0 configurations (30 passed each, every recorded figure matched). `make signoff` over all seven levels, the hand-off views and the other three
+release runs were not made there, and stay open below.
 
 ## Targets and results
 
@@ -236,10 +238,10 @@ Open:
   grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left) to the reset tap's load on the core reset
   synchronizer, which B1 buffers off the gate (+14.4 ps back in b1-1g-1). The
   leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.
-- Release 1.3 has not been run from a clean clone (CI, A0's three layouts byte for byte, both B0 bases against
-  their digests, `make signoff` over all seven levels, the hand-off views of every layout and `signoff run
-  --release` on the seven configurations). The re-issued B0 bases and both B1 levels were signed off in this
-  checkout only, and their builds were not repeated.
+- Release 1.3 has not been made. Rel-1.3a ran CI, rebuilt all seven layouts byte for byte and ran `signoff run
+  --release` on the B0 and B1 configurations from a clean clone; `make signoff` over all seven levels with the
+  own checks, the hand-off views in the clean clone and the release runs of A0's three configurations were not
+  run there.
 - Revision B1's class budget misses by 0.5 ps in the grade: the crossbar inputs' hold, the grade's worst, fell
   from +10.2 to +9.7 ps on OpenROAD's extraction, and every port class moved with it, because the port budgets'
   reference register (the one nearest the mean clock arrival) changed when the new core sink and its rerouted

@@ -22,6 +22,23 @@ $(B1_ENV) laypnr -exit eco/b1_finish.tcl > $(1)/b1_finish.log 2>&1 || (tail -20 
 grep -E '^b1 |^final (setup|hold|wns|tns|cells)' $(1)/b1_finish.log
 endef
 
+# the hold round: the edit in a session of its own on the finished layout, and, only where it touched nets,
+# their routing; $(5) is the base's hold figures by path class
+define run_b1_hold
+$(B1_ENV) B1_LOWER_LAYERS="$(B1_LOWER_LAYERS)" HOLD_FLOOR_FROM=$(5) laypnr -exit eco/b1_hold.tcl > $(1)/b1_hold.log 2>&1 || (tail -20 $(1)/b1_hold.log; exit 1)
+grep -E '^b1 ' $(1)/b1_hold.log
+test ! -s $(1)/hold_touched.txt || $(B1_ENV) B1_LAYERS=$(B1_LAYERS) ROUTE_DEF=$(1)/hold_patched.def ROUTE_TOUCHED=$(1)/hold_touched.txt \
+  ROUTE_OUT=$(1)/hold_routed.def ROUTE_DRC=$(1)/b1_hold_route_drc.rpt laypnr -exit eco/b1_route.tcl > $(1)/b1_hold_route.log 2>&1 || (tail -20 $(1)/b1_hold_route.log; exit 1)
+test ! -s $(1)/hold_touched.txt || grep -E '^b1 |DRT-0199|violations' $(1)/b1_hold_route.log | tail -5
+endef
+
+# finishing again after a hold round that touched nets
+define run_b1_hold_finish
+test ! -s $(1)/hold_touched.txt || cp $(1)/b1_finish.log $(1)/b1_finish_first.log
+test ! -s $(1)/hold_touched.txt || $(B1_ENV) laypnr -exit eco/b1_finish.tcl > $(1)/b1_finish.log 2>&1 || (tail -20 $(1)/b1_finish.log; exit 1)
+test ! -s $(1)/hold_touched.txt || grep -E '^b1 |^final (setup|hold|wns|tns|cells)' $(1)/b1_finish.log
+endef
+
 # path classes of one stage's database, setup (max) or hold (min)
 define run_b1_classes
 $(LAYOUT_ENV) STAGE=final CLASS_DELAY=$(if $(filter hold,$(1)),min,max) laypnr -exit flow/path_classes.tcl > $(BUILD)/classes_$(1).log 2>&1 || (tail -20 $(BUILD)/classes_$(1).log; exit 1)

@@ -9,8 +9,8 @@ b1-sources: $(B1_SRC)/applied
 
 $(B1)/sources.stamp: $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/macros/*.sv)) $(B0_PATCHES) $(B1_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # a patch that does not apply cleanly stops the build
 $(B1_SRC)/applied: $(B1)/sources.stamp
@@ -34,8 +34,8 @@ b1-equivalence-1g: $(B1_1G)/equivalence/passed
 define b1_synth_rules
 $(1)/synth.stamp: $(B1_SRC)/applied $(2) tools/synth.tcl tools/tools.mk $(KIT)/inputs.sha256 $(KIT)/dont_use.txt FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE $(B1_SRC)/applied,$$^) $(B1_RTL_FILES) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE $(B1_SRC)/applied,$$^) $(B1_RTL_FILES) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 $(1)/synth/fennec_l2s.v: export SYNTH_LIBERTY_DIR = $(KIT)/lib/NLDM
 $(1)/synth/fennec_l2s.v: export SYNTH_DONT_USE_FILE = $(KIT)/dont_use.txt
@@ -46,8 +46,8 @@ $(1)/synth/fennec_l2s.v: $(1)/synth.stamp | kit
 	$$(run_synthesis)
 
 $(1)/equivalence.stamp: $(1)/synth/fennec_l2s.v $(B1_SRC)/applied tools/tools.mk FORCE
-	@sha256sum $$(filter-out FORCE $(B1_SRC)/applied,$$^) $(B1_RTL_FILES) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE $(B1_SRC)/applied,$$^) $(B1_RTL_FILES) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 # the B1 netlist against the B1 RTL
 $(1)/equivalence/passed: BUILD = $(1)
@@ -81,11 +81,11 @@ b1-eco-1g: $(B1_ECO_1G)/final.gds
 # $(6) grade settings, $(7) the base's committed digest
 define b1_eco_rules
 $(1)/eco.stamp: $(2)/final.def $(7) $(3)/fennec_l2s.v $(4)/fennec_l2s.v eco/b1_patch.py eco/b1_patch_tcl.py eco/b1_eco.tcl \
-  eco/b1_route.tcl eco/b1_splice.py eco/b1_finish.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
+  eco/b1_hold.tcl eco/b1_route.tcl eco/b1_splice.py eco/b1_finish.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl \
   flow/extract.tcl $(5) $(6) $(KIT)/inputs.sha256 tools/b1.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 # the rebuilt base must be the released one, since B1's masks fit only that
 # the patch: changed and new registers by next state, their data in nets of the base, mapped onto spare types
@@ -99,10 +99,16 @@ $(1)/patch/patch.tcl: $(1)/eco.stamp
 	eco/b1_patch_tcl.py --patch $(1)/patch/patch_mapped.v --registers $(1)/patch/registers.txt \
 	  --spare-types $(1)/patch/spare_types.txt --out $$@
 
-$(1)/final.def: $(1)/patch/patch.tcl
+# then a hold round on the routed layout: spare buffers in front of the endpoints below the base's worst hold
+$(1)/final.def: $(1)/patch/patch.tcl $(1)/start/classes_hold.log eco/b1_hold.tcl
+	rm -f $(1)/hold_touched.txt $(1)/hold_patched.def $(1)/hold_routed.def $(1)/b1_finish_first.log
 	$$(call run_b1_eco,$(1),$(2)/final.odb,$(5),$(6))
 	eco/b1_splice.py --patched $(1)/patched.def --routed $(1)/routed_touched.def --touched $(1)/touched.txt --out $$@
 	$$(call run_b1_finish,$(1),$(2)/final.odb,$(5),$(6))
+	$$(call run_b1_hold,$(1),$(2)/final.odb,$(5),$(6),$(1)/start/classes_hold.log)
+	test ! -s $(1)/hold_touched.txt || eco/b1_splice.py --patched $(1)/hold_patched.def --routed $(1)/hold_routed.def \
+	  --touched $(1)/hold_touched.txt --out $$@
+	$$(call run_b1_hold_finish,$(1),$(2)/final.odb,$(5),$(6))
 
 $(1)/final.gds: $(1)/final.def flow/stream.py
 	$$(call run_stream,$(1)/final.def,$$@)

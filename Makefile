@@ -37,11 +37,12 @@ layout-equivalence: $(BUILD)/layout_equivalence/passed
 equivalence-placed: $(BUILD)/equivalence-placed/passed
 
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when that changes,
-# so a stage runs again when an input's content changes, not its date.
+# so a stage runs again when an input's content changes, not its date. Each make writes it through a file of its
+# own (the shell's process number), so makes that run side by side cannot mix their writes.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_DEPS)
 $(BUILD)/floorplan.stamp: $(NETLIST) $(FUNC_SDC) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk $(GRADE_DEPS)

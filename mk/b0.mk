@@ -9,8 +9,8 @@ b0-sources: $(B0_SRC)/applied
 
 $(B0)/sources.stamp: $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/macros/*.sv)) $(B0_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # a patch that does not apply cleanly stops the build
 $(B0_SRC)/applied: $(B0)/sources.stamp
@@ -36,8 +36,8 @@ b0-equivalence-1g: $(B0_1G)/equivalence/passed
 define b0_synth_rules
 $(1)/synth.stamp: $(B0_SRC)/applied $(2) tools/synth.tcl tools/tools.mk $(KIT)/inputs.sha256 $(KIT)/dont_use.txt FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE $(B0_SRC)/applied,$$^) $(B0_RTL_FILES) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE $(B0_SRC)/applied,$$^) $(B0_RTL_FILES) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 $(1)/synth/fennec_l2s.v: export SYNTH_LIBERTY_DIR = $(KIT)/lib/NLDM
 $(1)/synth/fennec_l2s.v: export SYNTH_DONT_USE_FILE = $(KIT)/dont_use.txt
@@ -48,8 +48,8 @@ $(1)/synth/fennec_l2s.v: $(1)/synth.stamp | kit
 	$$(run_synthesis)
 
 $(1)/equivalence.stamp: $(1)/synth/fennec_l2s.v $(B0_SRC)/applied tools/tools.mk FORCE
-	@sha256sum $$(filter-out FORCE $(B0_SRC)/applied,$$^) $(B0_RTL_FILES) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE $(B0_SRC)/applied,$$^) $(B0_RTL_FILES) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 # the B0 netlist against the B0 RTL
 $(1)/equivalence/passed: BUILD = $(1)
@@ -82,8 +82,8 @@ define b0_eco_rules
 $(1)/eco.stamp: $(2) $(3)/fennec_l2s.v eco/b0/registers.txt eco/b0_cones.py eco/b0_eco.tcl eco/b0_spares.tcl eco/b0/spares.txt eco/kit_liberty.tcl \
   flow/config.tcl flow/report.tcl flow/extract.tcl $(4) $(5) $(KIT)/inputs.sha256 $(KIT)/dont_use.txt tools/b0.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 $(1)/final.def: $(1)/eco.stamp
 	eco/b0_cones.py --netlist $(3)/fennec_l2s.v --registers eco/b0/registers.txt --out $(1)/cones.tcl

@@ -10,14 +10,14 @@ B0_HANDOFF_VIEWS = $(HANDOFF_VIEWS) final.gds final.spef
 b0-signoff: kit
 	status=0; \
 	$(MAKE) --no-print-directory b0-eco || status=1; \
-	signoff run signoff/fennec_l2s_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_b0 || status=1; \
+	signoff run signoff/fennec_l2s_b0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_b0 || status=1; \
 	$(MAKE) --no-print-directory b0-own-checks || status=1; \
 	exit $$status
 
 b0-signoff-1g: kit
 	status=0; \
 	$(MAKE) --no-print-directory b0-eco-1g || status=1; \
-	signoff run signoff/fennec_l2s_1g_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g_b0 || status=1; \
+	signoff run signoff/fennec_l2s_1g_b0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g_b0 || status=1; \
 	$(MAKE) --no-print-directory b0-own-checks-1g || status=1; \
 	exit $$status
 

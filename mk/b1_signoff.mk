@@ -29,14 +29,14 @@ b1-checks-1g: $(B1_ECO_1G)/checks/passed
 b1-signoff: kit
 	status=0; \
 	$(MAKE) --no-print-directory b1-eco || status=1; \
-	signoff run signoff/fennec_l2s_b1.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_b1 || status=1; \
+	signoff run signoff/fennec_l2s_b1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_b1 || status=1; \
 	$(MAKE) --no-print-directory b1-own-checks || status=1; \
 	exit $$status
 
 b1-signoff-1g: kit
 	status=0; \
 	$(MAKE) --no-print-directory b1-eco-1g || status=1; \
-	signoff run signoff/fennec_l2s_1g_b1.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g_b1 || status=1; \
+	signoff run signoff/fennec_l2s_1g_b1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g_b1 || status=1; \
 	$(MAKE) --no-print-directory b1-own-checks-1g || status=1; \
 	exit $$status
 

@@ -79,19 +79,39 @@ ci-b1: b1-sources
 # sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its
 # own check, the 1 GHz grade's layout, its sign-off and its own checks, then B0's ECO of each grade with its
 # spares, sign-off and own checks, and B1's metal-only ECO of each B0 base with its sign-off and own checks
-# Each step runs even when an earlier one fails, and the exit status covers them all.
+# Every layout and the views that several levels read are built first, one step at a time; the levels then run
+# SIGNOFF_STREAMS at a time, each into build/signoff/levels/LEVEL.log, and SIGNOFF_FLAGS goes to each sign-off
+# run (--release for a release). Each level runs even when another fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
-.PHONY: signoff
+SIGNOFF_STREAMS ?= 1
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := signoff-800 eco-signoff signoff-1g b0-signoff b0-signoff-1g b1-signoff b1-signoff-1g
+.PHONY: signoff signoff-builds signoff-800
 signoff:
+	@mkdir -p build/signoff/levels
+	status=0; \
+	$(MAKE) --no-print-directory signoff-builds || status=1; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_STREAMS) -I LEVEL sh -c \
+	  '$(MAKE) --no-print-directory LEVEL > build/signoff/levels/LEVEL.log 2>&1 && echo "signoff: LEVEL passed" || \
+	  { echo "signoff: LEVEL failed, see build/signoff/levels/LEVEL.log"; exit 1; }' || status=1; \
+	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	exit $$status
+
+# the layouts of all seven levels, and A0's hand-off LEF, which the later levels' own checks compare with
+signoff-builds: kit
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory $(BUILD)/handoff/fennec_l2s.lef
+	$(MAKE) --no-print-directory eco $(ECO)/removed/views.txt
+	$(MAKE) --no-print-directory layout-1g
+	$(MAKE) --no-print-directory b0-eco
+	$(MAKE) --no-print-directory b0-eco-1g
+	$(MAKE) --no-print-directory b1-eco
+	$(MAKE) --no-print-directory b1-eco-1g
+
+# the 800 MHz layout's sign-off and the project's own checks on it
+signoff-800:
 	status=0; \
 	$(MAKE) --no-print-directory layout || status=1; \
-	signoff run signoff/fennec_l2s.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s || status=1; \
+	signoff run signoff/fennec_l2s.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-1g || status=1; \
-	$(MAKE) --no-print-directory b0-signoff || status=1; \
-	$(MAKE) --no-print-directory b0-signoff-1g || status=1; \
-	$(MAKE) --no-print-directory b1-signoff || status=1; \
-	$(MAKE) --no-print-directory b1-signoff-1g || status=1; \
-	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

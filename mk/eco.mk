@@ -12,8 +12,8 @@ eco: $(ECO)/eco.gds $(ECO)/removed/views.txt
 $(ECO)/eco.stamp: $(ECO_START) $(KIT)/inputs.sha256 $(KIT)/README.txt eco/eco.tcl eco/kit_liberty.tcl flow/config.tcl flow/report.tcl flow/extract.tcl \
   $(FUNC_SDC) tools/eco.mk $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO)/eco.def: $(ECO)/eco.stamp
 	$(run_eco)
@@ -94,7 +94,7 @@ check-eco-cases: $(ECO)/eco.def
 # the ECO's sign-off on the late kit, then the project's own check
 eco-signoff: eco check-kit $(ECO)/removed/views.txt
 	status=0; \
-	signoff run signoff/fennec_l2s_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_eco || status=1; \
+	signoff run signoff/fennec_l2s_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_eco || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	exit $$status
 

@@ -15,7 +15,7 @@ signoff-1g: kit
 	status=0; \
 	$(MAKE) --no-print-directory layout-1g || status=1; \
 	$(MAKE) --no-print-directory $(BUILD)/final.def || status=1; \
-	signoff run signoff/fennec_l2s_1g.toml -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g || status=1; \
+	signoff run signoff/fennec_l2s_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/fennec_l2s_1g || status=1; \
 	$(MAKE) --no-print-directory checks-1g || status=1; \
 	exit $$status
 

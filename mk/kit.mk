@@ -16,8 +16,8 @@ kit: $(KIT)/README.txt
 $(KIT)/inputs.sha256: kit-input-hashes
 	$(if $(KIT_LIBRARIES),,$(error no standard-cell libraries in $(KIT_PLATFORM)))
 	@mkdir -p $(@D)
-	@sha256sum $(KIT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(KIT_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(KIT)/README.txt: $(KIT)/inputs.sha256
 	$(KIT_PIN) eco/kit/update_kit.py --platform $(KIT_PLATFORM) --out $(KIT) --jobs $(KIT_THREADS)

@@ -1595,8 +1595,18 @@ The ECO (``make b1-eco``, ``b1-eco-1g``) runs on each B0 base with spares:
    session of their own, opened from the patched DEF with every other net's
    wiring held as special wiring (``eco/b1_route.tcl``), and their wiring is
    spliced into the patched DEF (``eco/b1_splice.py``).
-7. Timing is repaired with spare buffers and wiring only. Neither layout
-   needed it.
+7. Timing is repaired with spare buffers and wiring only, in a hold round on
+   the routed layout (``eco/b1_hold.tcl``): with the fast corner alone loaded
+   and the constraints read on the layout's extraction, as the path classes
+   are taken, every endpoint whose hold slack lies below the base's worst
+   gets the nearest unused spare buffer of the smallest type in front of its
+   pin. The nets so touched are routed and spliced as in step 6, and the
+   layout is finished again. The 800 MHz layout has no such endpoint and is
+   left as the first round made it. In the grade the port budgets'
+   reference register changed with the new core sink, so every port path's
+   hold moved by 0.5 ps, and one input path,
+   ``req_data[135]`` to ``u_req_in.port_data[135]``, fell below the base's
+   worst: the round put one spare buffer in front of it.
 
 The budgets are taken on the path classes of the base and of the B1 layout
 (``make b1-path-classes``, ``b1-path-classes-1g``): every class keeps its

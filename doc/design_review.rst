@@ -31,7 +31,7 @@ its fix.
 
 M-1 to M-5 and the minor points after them come from a review of revision
 B1, the error clear made as a metal-only ECO with spare cells, worked through
-against the rest of the plan before the change was written. M-6 to M-9 were
+against the rest of the plan before the change was written. M-6 to M-10 were
 found while the spares and the B1 ECO were built, each shown by a run before
 its fix.
 
@@ -477,3 +477,15 @@ whose results are listed in Protocol models.
      - Three flops: the held command, the carried bit and the core's copy.
      - B1 bench run test=stray_fill; sign-off's crossings check on the
        carried bit
+   * - M-10
+     - The port budgets count from the register nearest the mean clock
+       arrival. The grade's one new core sink moved the mean by 0.02 ps at
+       FF and the reference to a register whose early arrival is 0.58 ps
+       sooner, so every port class lost 0.5 ps of hold and the crossbar
+       inputs, the grade's worst class, fell below B0's worst hold.
+     - minor
+     - A hold round on the routed layout puts the nearest spare buffer in
+       front of each endpoint below the base's worst hold (one in the
+       grade), routed and spliced as the first round's nets.
+     - ``make b1-path-classes-1g``: crossbar inputs' hold +10.2 to +10.7 ps,
+       class budget PASS

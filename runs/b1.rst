@@ -204,7 +204,8 @@ The nets that had been wired above M4 and changed their pins are the fill-id err
 a B0 tap of the error bit (``b0_net_180``) at 800 MHz, and the reset select net in the grade; each is routed again
 on M1 to M4 and named in the generated frozen exceptions with the used spare flops. The routing session held
 62,730 and 54,509 nets as special wiring and left no router marker; check_wiring counts one loop on a tie net that
-the session rerouted (``spare_g45_tie_net`` at 800 MHz), which the DRC and LVS checks pass. Routing on M2 to M4
+the session rerouted in each grade (``spare_g45_tie_net`` at 800 MHz, ``spare_g36_tie_net`` in the grade, whose
+loop an earlier version of this record left out), which the DRC and LVS checks pass. Routing on M2 to M4
 only had left three end-of-line faults between the reset buffer's output and its tie net in the first trial; on
 M1 to M4 the session routes clean.
 
@@ -234,13 +235,60 @@ arrival as their reference: in a trial on b0-1g-7 it changed from ``u_bank0.s3_w
 ``u_bank0.s3_write_data[80]`` (141.13 ps), so the one new core sink and its rerouted leaf net moved the mean by
 far less than a picosecond and the reference by 0.53 ps. Sign-off reads the grade's hold at FF as +9.7 ps on
 B1 against +9.4 ps on B0, which keeps B0's sign-off margin; the class budget's rule that the worst class loses
-nothing is missed by 0.5 ps on OpenROAD's extraction and stays open.
+nothing was missed by 0.5 ps on OpenROAD's extraction. The hold round below closes it.
 
 Trials before these runs, on b0-8 and b0-1g-7, each shown by the class budget: a patch that took the first base
 net found tapped two of B0's xp33 decode gates and cost the grade's read multiplexer 82 ps (M-7); rebuilding such
 nets two gates deeper instead touched 72 nets and cost 144 ps and 7.5 ps of the marks' hold, so weak drivers are
 now only passed over where another net serves. Flat random samples had taken the control-write decode, with 2 of
 4,096 samples at 1, for a constant; samples drawn by bus in blocks give it 394.
+
+Hold round
+----------
+
+A probe on b1-1g-1 with the fast corner alone loaded, as the path classes are taken, placed the cause exactly. The
+mean clock arrival of clk_core at FF moved from 151.761 to 151.779 ps (the one new core sink and its leaf net),
+and the register nearest it changed from ``u_bank0.s3_write_back_tag[23]`` (151.7606 ps) to
+``u_select.age_pair[52]`` (151.7778 ps). The two lie 0.02 ps apart on the mean that picks them, but their early
+arrivals, which the hold checks launch the input delay from, differ by 0.58 ps (141.66 and 141.08 ps), so every
+port path's hold moved by that. The worst crossbar input, ``req_data[135]`` to ``u_req_in.port_data[135]`` behind
+two delay cells, fell from +10.24 to +9.66 ps; the next one held +10.74 ps. Steering the mean back by choosing
+other leaf nets would tune a hundredth of a picosecond against the constraint rather than repair the path, so
+the ECO gained a hold round on the routed layout instead (``eco/b1_hold.tcl``, step 7 of the plan's B1 section).
+
+The round reads the finished layout with the fast corner alone and the constraints read on its extraction, and
+puts the nearest unused spare buffer of the smallest type in front of every endpoint whose hold slack lies below
+the base's worst (the class ``all`` of the base's path classes). The touched nets are routed in a session of their
+own with every other net held, as in the first round, spliced into the DEF, and the layout is finished again.
+b1-1g-2 (``make b1-eco-1g`` at 563aed0, 4 threads, 3 minutes in all) found one endpoint below +10.2 ps::
+
+    b1 hold floor 10.2 ps, endpoints below it 1
+    b1 hold u_req_in.port_data[135]$_DFF_P_/D slack 9.7: spare spare_g54_buf2 on net14241 (2.7 um)
+    b1 hold nets touched 3
+
+The three nets (the old input net, the buffer's output and the group's tie net, which loses the buffer's input)
+routed with no router marker. The first trial stopped when the routing session wrote its DEF: one held net,
+``clknet_leaf_270_clk_core``, rerouted by the first round, carried a router patch odd in both width and height,
+which DEF cannot write as a special wire. Such a patch now grows by one unit in the routing session alone, where
+it only stands as an obstacle; the splice keeps the net's own wiring. The 800 MHz layout has no endpoint below
+its floor (+11.3 ps), and ``make b1-eco`` rebuilt b1-1 byte for byte (final DEF MD5 d7e708b1).
+
+=====================  ============================  ============================
+grade, ps              b1-1g-1 (first round only)    b1-1g-2 (with the hold round)
+=====================  ============================  ============================
+all, setup / hold      +29.2 / +9.7                  +29.2 / +10.7
+crossbar inputs        +29.2 / +9.7                  +29.2 / +10.7
+memory inputs          +117.8 / +10.9                +117.8 / +10.9
+changed paths          +203.5 / +18.2                +41.8 / +18.2
+class budget           FAIL (2 missed)               PASS (0 missed)
+spares used            20                            21 (BUFx2 2 of 66)
+nets changed           48 (20 new)                   51 (21 added, 30 rewired)
+final DEF MD5          fe784464                      c54c71ed
+=====================  ============================  ============================
+
+The changed paths' setup is now the buffered input path's (+41.8 ps against a floor of +10). Every other class is
+as in the table above. ``make b1-own-checks-1g`` passed on b1-1g-2, the class budget with it, and the frozen
+exceptions were unchanged, since the touched nets were wired on M1 to M4.
 
 Sign-off
 --------
@@ -278,6 +326,14 @@ equiv proved 11,287 of 11,287 registers' next states and 615 outputs equal to th
 three new registers by their output nets, and rtl did the same against the B1 RTL with them listed as retimed.
 ``make b1-equivalence`` and ``b1-equivalence-1g`` proved both B1 netlists equal to the B1 RTL (EQUIVALENT, exit
 0). The mutant survivors are the four of A0's logic that B0's record lists (8, 16, 30, 112).
+
+b1-1g-so-2 signed off b1-1g-2, the grade's layout with the hold round, by ``signoff run
+signoff/fennec_l2s_1g_b1.toml --record -j 7`` at 563aed0 (33 minutes): SIGNOFF PASS, 29 passed, and its figures
+replace b1-1g-so-1's in runs/signoff.csv. Hold at FF is +10.7 ps (b1-1g-so-1 +9.7, B0 +9.4) and at SS +30.7 ps;
+setup at SS is +28.9 ps on the same worst path as before, ``req_data[215]`` into ``u_req_in.port_data[215]``,
+0.7 ps below b1-1g-so-1 and 2.4 ps above B0, which was not traced further. IR drop 1.20% and 1.16%, power 179.6
+mW, 51,059 cells and 0 added, removed, moved or resized, 51 nets rerouted, mutants 27 of 30 and 19 of 20, and the
+frozen check allowed the same 3 clock-tree changes and one net on M5 to M7 (``_14831_``).
 
 ``make b1-own-checks`` passed at 800 MHz: frozen exceptions equal to the ECO's reports, the class budget, no banned
 cell, outline, pins and macros as the base's, scan shift through all 16 chains with chain 0 at 776 and chain 15 at

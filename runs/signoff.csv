@@ -52,14 +52,14 @@ fennec_l2s_1g_b1,core_area_um2,71157.2
 fennec_l2s_1g_b1,die_area_um2,73544.6
 fennec_l2s_1g_b1,excepted_endpoints,556
 fennec_l2s_1g_b1,exceptions,15
-fennec_l2s_1g_b1,hold_slack_ns,0.009659
+fennec_l2s_1g_b1,hold_slack_ns,0.01074
 fennec_l2s_1g_b1,max_delays_ns,1
 fennec_l2s_1g_b1,period_ns,1
-fennec_l2s_1g_b1,power_mw,179.615
-fennec_l2s_1g_b1,setup_slack_ns,0.029608
+fennec_l2s_1g_b1,power_mw,179.616
+fennec_l2s_1g_b1,setup_slack_ns,0.028867
 fennec_l2s_1g_b1,synth_cells,38679
 fennec_l2s_1g_b1,timed_endpoints,54086
-fennec_l2s_1g_b1,wire_length_um,970826
+fennec_l2s_1g_b1,wire_length_um,970833
 fennec_l2s_b0,b0_nets_rerouted,1200
 fennec_l2s_b0,bench_hit_latency_cycles,9
 fennec_l2s_b0,bench_hits_per_cycle,0.999

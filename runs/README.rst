@@ -108,6 +108,10 @@ b0-so-5     dfcc141  B0 sign-off     +32.8           0       +35.1 / +11.4      
 b0-1g-so-5  dfcc141  B0 sign-off     +26.5           0       +28.3 / +9.4             0    51,059  53.7%
 b1-1        fbc3974  B1 metal ECO    +32.1           0       +35.1 / +11.3            0    59,300
 b1-1g-1     fbc3974  B1 metal ECO    +29.2           0       +31.4 / +9.1             0    51,059
+b1-so-1     48a2191  B1 sign-off     +32.2           0       +35.1 / +11.4            0    59,300  54.4%
+b1-1g-so-1  48a2191  B1 sign-off     +29.6           0       +31.4 / +9.7             0    51,059  53.7%
+b1-1g-2     563aed0  B1 hold round   +29.2           0       +31.4 / +10.1            0    51,059
+b1-1g-so-2  563aed0  B1 sign-off     +28.9           0       +30.7 / +10.7            0    51,059  53.7%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -176,6 +180,14 @@ grade's runs are recorded in `The 1 GHz grade`_ and `Power grid of the 1 GHz gra
 every level of both grades from a clean clone of commit 3582b4f to ``signoff run --release`` on the three
 configurations, recorded in `Releases`_.
 
+B1-1 and b1-1g-1 are ``make b1-eco`` and ``b1-eco-1g`` at fbc3974, the metal-only ECO's first round, and b1-so-1
+and b1-1g-so-1 their sign-offs with ``--record``. B1-1g-2 is ``make b1-eco-1g`` at 563aed0 with the hold round,
+which put one spare buffer in front of the grade's worst crossbar input; ``make b1-eco`` at that commit rebuilt
+b1-1 byte for byte, since no 800 MHz endpoint lay below its floor. B1-1g-so-2 is b1-1g-2's sign-off with
+``--record``, whose figures replaced b1-1g-so-1's in signoff.csv. The hold figures of the ECO rows are the flow's
+final reading with both corners loaded; the path classes, one corner at a time, read +10.7 ps on b1-1g-2. All
+are recorded in `Revision B1`_.
+
 Records
 -------
 
@@ -202,7 +214,7 @@ Records
   and the spare cell groups of both B0 layouts with their sign-off.
 - Revision B1 (b1.rst): the bench run on B0's RTL that justified the RTL patch, the B1 bench, mutants and
   coverage, the spare group beside the reset select gate with B0's sign-off again, the metal-only ECO of both B0
-  bases with its path classes, and both B1 sign-offs.
+  bases with its path classes, the grade's hold round, and the B1 sign-offs.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst

@@ -29,7 +29,7 @@ layouts have no picture of their own.
 
 Both B0 layouts now also carry groups of spare cells for metal-only changes: 68 groups (884 cells) in b0-9 and 66
 (858 cells) in b0-1g-8. The picture below shows b0-9's groups over its macros, pin-edge keep-outs and empty rows,
-made by `make doc/images/fennec_l2s_b0_spares.png` at 50cf998. The B1 layouts differ from these in 43 and 48
+made by `make doc/images/fennec_l2s_b0_spares.png` at 50cf998. The B1 layouts differ from these in 43 and 51
 nets, so they have no picture of their own.
 
 ![spare cell groups of the 800 MHz B0 layout](doc/images/fennec_l2s_b0_spares.png)
@@ -70,7 +70,7 @@ paths that touch a macro, the macro power and the IR drop are estimates. The 1 G
 the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
 specification, section 1 GHz grade). The B0 and B1 levels are timed on the late kit with their grade's targets.
 runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-5, b0-1g-so-5, b1-so-1 and
-b1-1g-so-1.
+b1-1g-so-2.
 
 Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
 specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
@@ -78,12 +78,12 @@ grade, 85 mW) to the macro's own Liberty power at the workload's activity, so th
 block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty views, and of the grade's
 179.5 mW 85 mW and 78.3 mW. The static IR drop is computed from the same power of each instance.
 
-| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz with spares, b0-9 (b0-so-5) | B0 of the 1 GHz grade with spares, b0-1g-8 (b0-1g-so-5) | B1 at 800 MHz, b1-1 (b1-so-1) | B1 of the 1 GHz grade, b1-1g-1 (b1-1g-so-1) |
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz with spares, b0-9 (b0-so-5) | B0 of the 1 GHz grade with spares, b0-1g-8 (b0-1g-so-5) | B1 at 800 MHz, b1-1 (b1-so-1) | B1 of the 1 GHz grade, b1-1g-2 (b1-1g-so-2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +26.5 ps | setup slack +32.2 ps | 1,000 ps: setup slack +29.6 ps |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.7 ps (FF) |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +26.5 ps | setup slack +32.2 ps | 1,000 ps: setup slack +28.9 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) | hold slack +11.4 ps (FF) | hold slack +10.7 ps (FF) |
 | ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps | setup slack +811 ps, hold +11.4 ps; chains 0 and 15 at 776 and 197 flops | setup slack +631 ps, hold +9.7 ps; chains 0 and 15 at 776 and 197 flops |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps | setup slack +811 ps, hold +11.4 ps; chains 0 and 15 at 776 and 197 flops | setup slack +631 ps, hold +10.7 ps; chains 0 and 15 at 776 and 197 flops |
 | crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps |
 | memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
 | crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns | the same 15 exceptions, and the carried error clear as a qualified crossing | the same 15 exceptions, longest bound 1.0 ns |
@@ -93,14 +93,14 @@ block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty 
 | routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 2 listed nets; 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 1 listed net; 0 router markers, 0 DRC violations |
 | SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) | 0% (`make b1-own-checks`) | 3.7% (`make b1-own-checks-1g`) |
 | static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS |
-| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 59,300, 884 of them spares | 51,059, 858 of them spares | 59,300 (17 spares used) | 51,059 (20 spares used) |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 59,300, 884 of them spares | 51,059, 858 of them spares | 59,300 (17 spares used) | 51,059 (21 spares used) |
 | standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 8,019 um2 | 7,505 um2 | 8,019 um2 | 7,505 um2 |
 | SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved | 20, unmoved | 20, unmoved |
 | hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) | 9 cycles (B1 bench run test=latency) | 9 cycles (B1 bench run test=latency) |
 | throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B1 bench run test=workload) | 0.999 (B1 bench run test=workload) |
 | power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS | 144.2 mW at SS | 179.6 mW at SS |
 | banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) | 0 (`make b1-own-checks`) | 0 (`make b1-own-checks-1g`) |
-| ECO changes | reported |  | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 1,483 added (599 of the ECO, 884 spares), 92 removed, 0 resized, 0 moved, 1,200 nets rerouted (frozen check, b0-so-5); 68 spare groups, worst distance 24.0 um (`make b0-spares-check`) | 1,461 added (603 of the ECO, 858 spares), 95 removed, 0 resized, 0 moved, 1,331 nets rerouted (frozen check, b0-1g-so-5); 66 spare groups, worst distance 24.0 um | 0 added, removed, resized or moved; 43 nets rerouted (17 new); memory-side outputs +1.9 ps against B0 (`make b1-path-classes`) | 0 added, removed, resized or moved; 48 nets rerouted (20 new); memory-side outputs +14.4 ps against B0 (`make b1-path-classes-1g`) |
+| ECO changes | reported |  | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 1,483 added (599 of the ECO, 884 spares), 92 removed, 0 resized, 0 moved, 1,200 nets rerouted (frozen check, b0-so-5); 68 spare groups, worst distance 24.0 um (`make b0-spares-check`) | 1,461 added (603 of the ECO, 858 spares), 95 removed, 0 resized, 0 moved, 1,331 nets rerouted (frozen check, b0-1g-so-5); 66 spare groups, worst distance 24.0 um | 0 added, removed, resized or moved; 43 nets rerouted (17 new); memory-side outputs +1.9 ps against B0 (`make b1-path-classes`) | 0 added, removed, resized or moved; 51 nets rerouted (21 new), one spare buffer of them for hold; memory-side outputs +14.4 ps and crossbar inputs' hold +0.5 ps against B0 (`make b1-path-classes-1g`) |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -190,10 +190,12 @@ Closed:
   two more sequences for survivors of further draws, and the copy loops' reset check over B1's bench (`make
   b1-loop-reset`); the reference model with the command; the metal-only ECO of both B0 bases (`make b1-eco`,
   `b1-eco-1g`), which checks the base's digest, finds the three new registers and the changed error bit, maps
-  the patch onto spares (17 and 20 used), and routes 43 and 48 nets on M1 to M4 in a session of their own; both
-  levels signed off (b1-so-1 and b1-1g-so-1 at 48a2191, SIGNOFF PASS, 29 passed each) with 0 cells added,
-  removed, moved or resized and M5 to M9 held but for the listed nets; setup +32.2 and +29.6 ps, hold +11.4
-  and +9.7 ps; own checks with scan shift at the new chain lengths and the LEF equal to A0's, and the B1
+  the patch onto spares (17 and 20 used), and routes 43 and 48 nets on M1 to M4 in a session of their own,
+  then a hold round that puts a spare buffer in front of each endpoint below the base's worst hold (one in the
+  grade, none at 800 MHz), so that every path class keeps its budget in both grades; both levels signed off
+  (b1-so-1 at 48a2191 and b1-1g-so-2 at 563aed0, SIGNOFF PASS, 29 passed each) with 0 cells added, removed,
+  moved or resized and M5 to M9 held but for the listed nets; setup +32.2 and +28.9 ps, hold +11.4 and +10.7
+  ps; own checks with the class budgets, scan shift at the new chain lengths and the LEF equal to A0's, and the B1
   netlists proved against the B1 RTL (`make b1-equivalence`); hand-off views of both B1 layouts; B1's bench,
   mutants, coverage and loop reset check in CI.
 - The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
@@ -242,18 +244,17 @@ Open:
   --release` on the B0 and B1 configurations from a clean clone; `make signoff` over all seven levels with the
   own checks, the hand-off views in the clean clone and the release runs of A0's three configurations were not
   run there.
-- Revision B1's class budget misses by 0.5 ps in the grade: the crossbar inputs' hold, the grade's worst, fell
-  from +10.2 to +9.7 ps on OpenROAD's extraction, and every port class moved with it, because the port budgets'
-  reference register (the one nearest the mean clock arrival) changed when the new core sink and its rerouted
-  leaf net moved the mean. Sign-off reads +9.7 ps against B0's +9.4 ps, but the rule that the worst class loses
-  nothing is not met, and `make b1-own-checks-1g` fails on it.
 - Revision B1: the ports do not show the edge at which an error clear acts, so the bench checks only one change
   of outcome inside the window; two clears before the first is carried, a ring reset after the core took the
   clear, and the held clear's action after a core reset are not checked ([runs/b1.rst](runs/b1.rst)). The
   three new registers are compared by rtl's random runs, listed as retimed, since rtl reads the output nets
   that name them as true outputs of inverting flops; equiv and `make b1-equivalence` prove them. The grade's
-  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), not traced. Each B1 level is one run, and a
-  check_wiring loop on one rerouted tie net at 800 MHz was left in place.
+  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), and the grade's B1 setup 0.7 ps with the hold
+  round (+28.9 ps, still above B0), neither traced. Each B1 level is one run, and one check_wiring loop on a
+  rerouted tie net in each grade (`spare_g45_tie_net`, `spare_g36_tie_net`) was left in place. The grade's hold
+  round shows that a metal-only change that adds a clock sink can move every port class by the port reference
+  register's early arrival (0.58 ps here); the round repairs the endpoints that fall below the floor, not the
+  shift itself.
 
 ## Building
 
@@ -261,7 +262,7 @@ Open:
 |---|---|
 | `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revisions B0's and B1's benches, mutants and coverage on their patched copies with the copy loops' reset checks. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | all seven levels of both grades and three revisions: the layout, its whole sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and `make check-eco`, then `make signoff-1g`, `make b0-signoff`, `make b0-signoff-1g`, `make b1-signoff` and `make b1-signoff-1g`; the exit status covers them all |
+| `make signoff` | all seven levels of both grades and three revisions: first every layout and A0's hand-off LEF (`make signoff-builds`), then the levels `signoff-800` (the layout's whole sign-off and the project's own checks), `eco-signoff` (the late kit's check, the ECO's sign-off and `make check-eco`), `signoff-1g`, `b0-signoff`, `b0-signoff-1g`, `b1-signoff` and `b1-signoff-1g`, `SIGNOFF_STREAMS` at a time (default 1), each logged in `build/signoff/levels/`, with `SIGNOFF_CORES` threads each and `SIGNOFF_FLAGS` given to every sign-off run (`--release` for a release); the exit status covers them all |
 | `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
 | `make signoff-1g` | the 1 GHz grade's layout, its whole sign-off on the late kit and `make checks-1g` |
 | `make path-classes` | setup slack by path class at placement and on the final layout (`path-classes-1g` for the grade; `CLASS_SPEF` reads another extraction) |
@@ -288,7 +289,7 @@ Open:
 | `make doc/images/fennec_l2s_b0_spares.png` | the 800 MHz B0 layout with its spare groups highlighted |
 | `make b0-cases`, `make b0-frozen-cases` | the bad inputs of B0's own scripts and checks |
 | `make b1-sources`, `make b1-synth`, `make b1-synth-1g`, `make b1-equivalence`, `make b1-equivalence-1g` | revision B1's RTL and bench under `build/b1/src` (B0's patches, then those of `eco/b1`), its synthesis on the late kit at each grade's period, and the proof of each netlist against the B1 RTL |
-| `make b1-eco`, `make b1-eco-1g` | the metal-only ECO of each B0 base with spares: the digest compare, the register comparison and the patch, its mapping onto spare types, the spares' connections, the touched nets' routing in a session of their own and the final layout, under `build/b1_eco` and `build/b1_eco_1g` |
+| `make b1-eco`, `make b1-eco-1g` | the metal-only ECO of each B0 base with spares: the digest compare, the register comparison and the patch, its mapping onto spare types, the spares' connections, the touched nets' routing in a session of their own and the final layout, then the hold round (a spare buffer in front of each endpoint below the base's worst hold, routed the same way), under `build/b1_eco` and `build/b1_eco_1g` |
 | `make b1-signoff`, `make b1-signoff-1g` | each B1 level's ECO, its whole sign-off and its own checks (`make b1-own-checks`, `b1-own-checks-1g`: frozen exceptions, path class budgets, banned cells, the base's outline, pins and macros, scan shift at the new chain lengths, floorplan with the used spare flops chained, SLVT share, the LEF against A0's) |
 | `make b1-path-classes`, `b1-path-classes-1g` | setup and hold by path class on the B0 base and the B1 layout, and the ECO's budgets on them |
 | `make b1-frozen`, `make b1-net-changes`, `b1-net-changes-1g` | rewrites the generated frozen exceptions of both B1 layouts from the ECO's reports; counts the nets that B1 added and rewired against its base, with the layers whose shapes changed |

@@ -331,7 +331,10 @@ b1-1g-so-2 signed off b1-1g-2, the grade's layout with the hold round, by ``sign
 signoff/fennec_l2s_1g_b1.toml --record -j 7`` at 563aed0 (33 minutes): SIGNOFF PASS, 29 passed, and its figures
 replace b1-1g-so-1's in runs/signoff.csv. Hold at FF is +10.7 ps (b1-1g-so-1 +9.7, B0 +9.4) and at SS +30.7 ps;
 setup at SS is +28.9 ps on the same worst path as before, ``req_data[215]`` into ``u_req_in.port_data[215]``,
-0.7 ps below b1-1g-so-1 and 2.4 ps above B0, which was not traced further. IR drop 1.20% and 1.16%, power 179.6
+0.7 ps below b1-1g-so-1 and 2.4 ps above B0. The two sign-offs' path reports trace it to the port reference
+again: the reference register at SS changed from ``u_return_buffer.resp_data[139]`` (271.2 ps) to
+``u_mem_if.g_entry[0].data[197]`` (271.9 ps), after the hold round's nets changed a leaf clock net's load by
+0.002 fF, so the input delay starts 0.7 ps later; the path itself and its capture clock are unchanged. IR drop 1.20% and 1.16%, power 179.6
 mW, 51,059 cells and 0 added, removed, moved or resized, 51 nets rerouted, mutants 27 of 30 and 19 of 20, and the
 frozen check allowed the same 3 clock-tree changes and one net on M5 to M7 (``_14831_``).
 

@@ -249,8 +249,8 @@ Open:
   clear, and the held clear's action after a core reset are not checked ([runs/b1.rst](runs/b1.rst)). The
   three new registers are compared by rtl's random runs, listed as retimed, since rtl reads the output nets
   that name them as true outputs of inverting flops; equiv and `make b1-equivalence` prove them. The grade's
-  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), and the grade's B1 setup 0.7 ps with the hold
-  round (+28.9 ps, still above B0), neither traced. Each B1 level is one run, and one check_wiring loop on a
+  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), not traced; the grade's B1 setup fell 0.7 ps
+  with the hold round (+28.9 ps, still above B0) because the port reference register at SS changed again. Each B1 level is one run, and one check_wiring loop on a
   rerouted tie net in each grade (`spare_g45_tie_net`, `spare_g36_tie_net`) was left in place. The grade's hold
   round shows that a metal-only change that adds a clock sink can move every port class by the port reference
   register's early arrival (0.58 ps here); the round repairs the endpoints that fall below the floor, not the

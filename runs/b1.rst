@@ -157,7 +157,18 @@ nets rerouted (frozen)      1,046                  1,200                  1,167 
 ==========================  =====================  =====================  =====================  =====================
 
 The grade's setup at sign-off fell 2.0 ps against b0-1g-so-3 (and 3.1 ps against b0-1g-so-4, the spares without
-the first group), while the ECO's own figure stayed at +29.5 ps; the path was not traced. ``make b0-own-checks``
+the first group), while the ECO's own figure stayed at +29.5 ps. B0-1g-t traced it: b0-1g-6, the grade's B0
+layout without spares, rebuilt byte for byte from a clean clone of 4cd7940 (``make layout-1g b0-eco-1g``, final DEF
+MD5 bfd91e09), and timed by ``signoff run signoff/fennec_l2s_1g_b0.toml --only timing -j 4`` there (setup +28.5
+ps, hold +9.4 ps, as b0-1g-so-3). Its worst path and that of the release run on b0-1g-8 (rel-1.3, +26.5 ps) are
+the same: ``req_data[215]`` through two delay cells into ``u_req_in.port_data[215]``, with the same data delays
+(174.9 ps from the port) and the same capture clock (required time 1,125.8 ps). Only the port reference register
+differs. It was ``u_mem_if.g_entry[0].data[212]``, clocked at 272.3 ps, and is ``u_queue3.g_entry[7].stored[44]``,
+clocked at 274.3 ps, so the input delay starts 2.0 ps later. The spares add no clock sink; the register nearest
+the mean clock arrival changed with the clock wiring that the final routing drew around them: sign-off's mean
+arrival of clk_core at SS moved by 0.002 ps (251.9000 to 251.9024 ps). Which leaf net moved it was not
+measured. It is the mechanism of the grade's B1 hold round (below), here on setup.
+``make b0-own-checks``
 and ``b0-own-checks-1g`` passed on both bases (frozen exceptions, banned cells, outline, pins and macros, scan
 shift with the spare flops in no chain, floorplan, SLVT share 0% and 3.7%, LEF equal to A0's, spare check, digest).
 

@@ -112,6 +112,14 @@ b1-so-1     48a2191  B1 sign-off     +32.2           0       +35.1 / +11.4      
 b1-1g-so-1  48a2191  B1 sign-off     +29.6           0       +31.4 / +9.7             0    51,059  53.7%
 b1-1g-2     563aed0  B1 hold round   +29.2           0       +31.4 / +10.1            0    51,059
 b1-1g-so-2  563aed0  B1 sign-off     +28.9           0       +30.7 / +10.7            0    51,059  53.7%
+b0-1g-t     4cd7940  timing, b0-1g-6 +28.5           0       +30.3 / +9.4                    50,201
+rel-1.3     a4470ae  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
+rel-1.3     a4470ae  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
+rel-1.3     a4470ae  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
+rel-1.3     a4470ae  release B0      +32.8           0       +35.1 / +11.4            0    59,300  54.4%
+rel-1.3     a4470ae  release B0 1g   +26.5           0       +28.3 / +9.4             0    51,059  53.7%
+rel-1.3     a4470ae  release B1      +32.2           0       +35.1 / +11.4            0    59,300  54.4%
+rel-1.3     a4470ae  release B1 1g   +28.9           0       +30.7 / +10.7            0    51,059  53.7%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -186,7 +194,11 @@ which put one spare buffer in front of the grade's worst crossbar input; ``make 
 b1-1 byte for byte, since no 800 MHz endpoint lay below its floor. B1-1g-so-2 is b1-1g-2's sign-off with
 ``--record``, whose figures replaced b1-1g-so-1's in signoff.csv. The hold figures of the ECO rows are the flow's
 final reading with both corners loaded; the path classes, one corner at a time, read +10.7 ps on b1-1g-2. All
-are recorded in `Revision B1`_.
+are recorded in `Revision B1`_. B0-1g-t is ``make layout-1g b0-eco-1g`` in a clean clone of 4cd7940, which rebuilt
+b0-1g-6, the grade's B0 layout without spares, byte for byte, and ``signoff run signoff/fennec_l2s_1g_b0.toml
+--only timing -j 4`` on it, which traced the grade's B0 setup loss with the spares (`Revision B1`_). Rel-1.3 is
+release 1.3, all seven levels from a clean clone of a4470ae to ``signoff run --release`` on the seven
+configurations, recorded in `Releases`_.
 
 Records
 -------
@@ -201,7 +213,7 @@ Records
 - Second review cases (review_cases.rst): the four cases run on the RTL before and after the fixes, route-7 and
   signoff-4.
 - Late kit and ECO (eco.rst): the late kit, the ECO on route-7 and its sign-off.
-- Releases 1.1 and 1.0 (release.rst): the release runs and their verdicts.
+- Releases (release.rst): the release runs of releases 1.0 to 1.3 and their verdicts.
 - Closure on the cell list (closure.rst): the outline goal, the cell list, hold cells by cause, the floorplan
   trials, the queue depth checked again, and the layout frozen for the ECO.
 - Correlation with sign-off (correlation.rst): why the flow's own figures read setup below sign-off, and the

@@ -1,9 +1,93 @@
-Towards release 1.3
-===================
+Release 1.3
+===========
 
-Release 1.3 is to re-issue revision B0 with spare cells and add revision B1. Its whole release run has not been
-made. Rel-1.3a ran its first steps from a clean clone of 2d114c6, with an empty home folder and an empty
-``build/`` (a link to an empty cache folder), beside the project's usual place:
+Release 1.3 re-issues revision B0 with spare cells and adds revision B1, the error clear of control bit 3,
+carried into both B0 layouts by a metal-only ECO. It is commit a4470ae. Rel-1.3 rebuilt and signed off all seven
+levels of both grades and three revisions from a clean clone of that commit, with an empty home folder and an
+empty ``build/`` (a link to an empty cache folder), beside the project's usual place, so that the lock check
+compared the limits with the locked ones:
+
+#. ``bash .ci/run``, which installs what CI uses and calls ``make ci``
+#. ``make signoff-builds``: the seven layouts (route-11, eco-3, 1g-6, the B0 bases b0-9 and b0-1g-8, and the B1
+   layouts b1-1 and b1-1g-2) and A0's hand-off LEF, at the committed thread counts
+#. ``make b0-digest-compare b0-digest-compare-1g``
+#. ``make signoff SIGNOFF_STREAMS=3 SIGNOFF_CORES=5 SIGNOFF_FLAGS=--release``: the seven levels three at a time,
+   each with its whole sign-off as ``signoff run signoff/NAME.toml --release -j 5`` and its own checks, so that
+   every one of the seven configurations ran with the release bars
+#. ``make handoff eco-handoff handoff-1g lef-compare-1g b0-handoff b0-handoff-1g b0-lef-compare
+   b0-lef-compare-1g b1-handoff b1-handoff-1g b1-lef-compare b1-lef-compare-1g``, which found the B0 and B1
+   views already written by their own checks and wrote the rest
+
+The whole run took 2 hours 56 minutes: CI 19 minutes, the layouts 15, the sign-off step 2 hours 20 minutes
+(three rounds of about 47 minutes) and the hand-off step 3 minutes. An earlier attempt of the same steps (below)
+peaked at about 39 GB of the machine's 47 in the sign-off step.
+
+=========================================  ====================================================================
+step                                       result
+=========================================  ====================================================================
+``make ci``                                ci: 10 passed, 0 failed (B0's and B1's benches, mutants, coverage
+                                           and loop reset checks among them), 1,130 s
+``make signoff-builds``                    all seven layouts rebuilt byte for byte (final DEF MD5 ee192b4f,
+                                           d41ddc72, 71ae633b, 9a10da9d, 638fdbce, d7e708b1, c54c71ed), 913 s
+B0 bases against their digests             PASS, 211,521 and 203,398 instances
+``signoff-800``                            SIGNOFF PASS, 29 passed, record 17 of 17, setup +105.1 ps, hold
+                                           +10.0 ps; check_floorplan (24), check_cells (9), scan shift (16
+                                           chains, 799 cycles), xcheck PASS
+``eco-signoff``                            check_kit PASS (23,224 checks); SIGNOFF PASS, 30 passed, record 19
+                                           of 19, setup +32.8 ps, hold +12.4 ps; check_banned, check_unchanged
+                                           and the moved list (437) PASS
+``signoff-1g``                             SIGNOFF PASS, 30 passed, record 17 of 17, setup +30.3 ps, hold +9.3
+                                           ps; check_banned, check_floorplan (31), check_cells (10), scan shift
+                                           PASS
+``b0-signoff``                             SIGNOFF PASS, 30 passed, record 18 of 18, setup +32.8 ps, hold
+                                           +11.4 ps; frozen exceptions, banned cells, outline and pins, scan
+                                           shift (16 chains, 839 cycles), floorplan, SLVT, LEF, spares (68
+                                           groups, 884 cells, worst 24.0 um) and digest PASS
+``b0-signoff-1g``                          SIGNOFF PASS, 30 passed, record 18 of 18, setup +26.5 ps, hold +9.4
+                                           ps; the same own checks PASS (66 groups, 858 cells, worst 24.0 um)
+``b1-signoff``                             SIGNOFF PASS, 30 passed, record 17 of 17, setup +32.2 ps, hold
+                                           +11.4 ps; frozen exceptions, class budget (0 missed), banned cells,
+                                           outline and pins, scan shift (16 chains, 840 cycles), floorplan,
+                                           SLVT, LEF PASS
+``b1-signoff-1g``                          SIGNOFF PASS, 30 passed, record 17 of 17, setup +28.9 ps, hold
+                                           +10.7 ps; the same own checks PASS, class budget 0 missed
+``make signoff``                           "signoff: every level passed", exit status 0, 8,382 s
+hand-off views                             all seven sets written (GDS, LEF, Liberty at SS, TT and FF one corner
+                                           a session, netlist, SPEF, both modes' SDC); the grade's, both B0
+                                           and both B1 LEFs equal the 800 MHz block's in size, class and all
+                                           1,306 pins and 1,367 pin shapes
+=========================================  ====================================================================
+
+Every one of the seven sign-off runs wrote ``"release": true`` with nothing left unrun in its report.json. The
+mutant draws read 27 of 30 and 19 of 20 on five configurations, and 26 of 30 and 19 of 20 on the grade's A0 and B1
+levels, where the proof of the equivalent mutant 0 (a bit of the memory interface's room sum) did not finish within
+its minute; the bar is 26 of 30. The other survivors are the A0 logic's own (8, 16, 30 and 111 or 112). Power, IR
+drop and cells equal the recorded figures (143.7, 144.1, 179.5, 144.2, 179.6, 144.2 and 179.6 mW; 1.66% and 1.20%
+worst drop; 51,144, 57,909, 49,693, 59,300, 51,059, 59,300 and 51,059 cells). The verdict of the grade's B1 release run::
+
+    signoff run signoff/fennec_l2s_1g_b1.toml --release -j 5 --out build/signoff/fennec_l2s_1g_b1
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_hit_latency_cycles=9 bench_hits_per_cycle=0.999 synth_cells=38679 die_area_um2=73545
+      core_area_um2=71157 cell_area_um2=7504.7 wire_length_um=9.7083e+05 power_mw=179.62 period_ns=1
+      setup_slack_ns=0.028867 hold_slack_ns=0.01074 timed_endpoints=54086 exceptions=15 excepted_endpoints=556
+      max_delays_ns=1
+    SIGNOFF PASS fennec_l2s_1g_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first run of the same steps from a clean clone of cf49406 (the same code; the commits after it change only
+runs/ and the README) passed CI, rebuilt all seven layouts byte for byte with both digests, and passed the
+``signoff-800``, ``eco-signoff`` and ``signoff-1g`` levels with the release bars. The machine was then shut
+down during its next three levels, and its cache folder, with every result, was lost with it, so rel-1.3 ran
+every step again from the start.
+
+The commits after a4470ae change only runs/ and the README: the trace of the grade's B0 setup loss with the
+spares (b0-1g-t, in the B1 run record), this record, and the README's release section and run rows.
+
+Rel-1.3a, a partial run before the release
+------------------------------------------
+
+Rel-1.3a ran the first steps of release 1.3 from a clean clone of 2d114c6, before the grade's hold round, with
+an empty home folder and an empty ``build/`` (a link to an empty cache folder), beside the project's usual
+place:
 
 #. ``bash .ci/run``, which installs what CI uses and calls ``make ci``
 #. ``make layout eco layout-1g``, then ``make b0-eco b0-eco-1g b0-digest-compare b0-digest-compare-1g b1-synth
@@ -33,10 +117,10 @@ B1 layouts                                 b1-1 and b1-1g-1 rebuilt byte for byt
                                            of 20, 34 minutes
 =========================================  ====================================================================
 
-Not run in rel-1.3a, and so still open for release 1.3: ``make signoff`` over all seven levels with the own
-checks in the clean clone (``make b1-own-checks-1g`` would fail on the class budget, see the B1 run record),
-the hand-off views of every layout, and ``signoff run --release`` on ``fennec_l2s``, ``fennec_l2s_eco`` and
-``fennec_l2s_1g``, whose layouts rebuilt byte for byte and whose sign-off last ran in release-3.
+Not run in rel-1.3a, and run in rel-1.3 above: ``make signoff`` over all seven levels with the own checks in
+the clean clone (at 2d114c6 ``make b1-own-checks-1g`` would have failed on the class budget, which the hold round
+of b1-1g-2 closed, see the B1 run record), the hand-off views of every layout, and ``signoff run --release`` on
+``fennec_l2s``, ``fennec_l2s_eco`` and ``fennec_l2s_1g``.
 
 Release 1.2
 ===========

@@ -36,29 +36,21 @@ nets, so they have no picture of their own.
 
 ## Release
 
-This is release 1.2 of Fennec-L2S, at commit 4cd7940. It adds revision B0, the queue demand marks of ring
-register 5, carried into both released layouts by a functional ECO and signed off there (b0-so-2 and
-b0-1g-so-2, SIGNOFF PASS), to the 800 MHz block and the 1 GHz grade of release 1.1, which are unchanged and
-still rebuild byte for byte: route-11 (signoff-6), its late-kit ECO eco-3 (eco-so-3) and the grade's 1g-6
-(1g-so-2). Release-3 rebuilt every level of both grades and both revisions from a clean clone of the release
-commit with an empty home folder and an empty `build/`: `make ci`, `make signoff` (every level with the
-project's own checks), the hand-off views of all five layouts with the LEF compares, and `signoff run
---release` on the five configurations. CI passed (9 of 9), all five layouts rebuilt byte for byte, `make
-signoff` passed every level, and the five release runs gave SIGNOFF PASS (29, 30, 30, 30 and 30 checks
-passed, every recorded figure matched) ([runs/release.rst](runs/release.rst)). Release 1.1 was commit 3582b4f
-(release-2) and release 1.0 commit 5353872 (release-1). The commits after 4cd7940 change only the documents,
-runs/ and the tools README, except these, which add checks and leave every layout as it was: the net-change
-counts and the whole worst memory-side output path in B0's path classes (5e915ec), the copy loops' reset check
-(cb79079) and the CI space check (03e7762), both in CI, and five more sequences in B0's bench (755eaf1). B0's
-two levels were signed off again on the new bench (b0-so-3 and b0-1g-so-3 at 3da598f, SIGNOFF PASS, 30 passed
-each). The spare cell groups, from 6ac8fa5 on, change both B0 layouts (b0-9 and b0-1g-8 from dfcc141, signed
-off as b0-so-5 and b0-1g-so-5, SIGNOFF PASS, 29 passed each), and revision B1, from 4e0a6ba on, adds its two
-levels (b1-so-1 and b1-1g-so-1 at 48a2191, SIGNOFF PASS, 29 passed each); release 1.2's B0 layouts still build
-from its own commit. Release 1.3, which re-issues B0 with spares and adds B1, has not been made. Its first steps
-ran from a clean clone of 2d114c6 (rel-1.3a, [runs/release.rst](runs/release.rst)): CI passed (10 of 10), all
-seven layouts rebuilt byte for byte with both B0 bases equal to their digests, and `signoff run --release` gave
-SIGNOFF PASS on both B1 and both B0 configurations (30 passed each, every recorded figure matched). `make signoff` over all seven levels, the hand-off views and the other three
-release runs were not made there, and stay open below.
+This is release 1.3 of Fennec-L2S, at commit a4470ae. It re-issues revision B0 with spare cells in both of its
+layouts (b0-9 and b0-1g-8, signed off as b0-so-5 and b0-1g-so-5) and adds revision B1, the error clear of control
+bit 3, carried into both B0 layouts by a metal-only ECO (b1-1 and b1-1g-2, signed off as b1-so-1 and b1-1g-so-2).
+Release 1.2's A0 levels are unchanged and still rebuild byte for byte: route-11 (signoff-6), its late-kit ECO
+eco-3 (eco-so-3) and the grade's 1g-6 (1g-so-2). Release 1.2's B0 layouts without spares (b0-7 and b0-1g-6) still
+build from its own commit; b0-1g-t rebuilt b0-1g-6 byte for byte there. Rel-1.3 rebuilt every level of both
+grades and three revisions from a clean clone of the release commit with an empty home folder and an empty
+`build/`: `make ci`, all seven layouts, the B0 bases against their committed digests, `make signoff` over the
+seven levels with the project's own checks and every sign-off run with `--release`, and the hand-off views of all
+seven layouts with the LEF compares. CI passed (10 of 10), all seven layouts rebuilt byte for byte, both bases
+equalled their digests, `make signoff` passed every level, and the seven release runs gave SIGNOFF PASS (29
+passed on the 800 MHz layout, 30 on each of the others, every recorded figure matched)
+([runs/release.rst](runs/release.rst)). Release 1.2 was commit 4cd7940 (release-3), release 1.1 commit 3582b4f
+(release-2) and release 1.0 commit 5353872 (release-1). The commits after a4470ae change only runs/ and this
+README: the trace of the grade's B0 setup loss with the spares (b0-1g-t) and the release record.
 
 ## Targets and results
 
@@ -107,16 +99,16 @@ is needed.
 
 ## Status
 
-The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two cases of the second review
-(DR-13 and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change
-needs a reason from a report, a review or a failing test, named in its commit message. The layout is frozen
-for the ECO at commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off, the
-flow's final figures, the 1 GHz grade, revision B0, comments or the documents, and `make layout` and `make eco`
-rebuild route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5, release-3). The
-grade's settings apply only where `GRADE_TCL` names them. Revision B0's RTL and bench changes are patches in
+The RTL was frozen at commit 40fea36, and changed once more at f77b7b9 for two cases of the second review (DR-13
+and DR-14, [runs/review_cases.rst](runs/review_cases.rst)). It is frozen at f77b7b9: an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. The layout is frozen for the ECO at
+commit 12e418a (route-11). Every later commit changes the ECO, its sign-off, the hand-off, the flow's final
+figures, the 1 GHz grade, revisions B0 and B1, comments or the documents, and `make layout` and `make eco`
+rebuild route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4 and eco-5, release-3, rel-1.3).
+The grade's settings apply only where `GRADE_TCL` names them. Revision B0's RTL and bench changes are patches in
 `eco/b0` that make applies to copies under `build/b0/src`, so `rtl/` and `tb/` stay as released and A0's three
-layouts still rebuild byte for byte from the same checkout (release-3). Revision B1's patches in `eco/b1` are
-applied after B0's to copies under `build/b1/src`.
+layouts still rebuild byte for byte from the same checkout (release-3, rel-1.3). Revision B1's patches in
+`eco/b1` are applied after B0's to copies under `build/b1/src`.
 
 Closed:
 
@@ -147,6 +139,10 @@ Closed:
 - Release 1.2 (release-3, [runs/release.rst](runs/release.rst)): from a clean clone of 4cd7940, CI, all five
   layouts rebuilt byte for byte, every level of both grades and both revisions signed off with the own checks,
   the hand-off views of all five layouts and `signoff run --release` on the five configurations, all passing.
+- Release 1.3 (rel-1.3, [runs/release.rst](runs/release.rst)): from a clean clone of a4470ae, CI, all seven
+  layouts rebuilt byte for byte with both B0 bases equal to their digests, `make signoff` over all seven levels
+  with the own checks and `--release` on every sign-off run, and the hand-off views of all seven layouts, all
+  passing.
 - The correlation of the flow's own figures with sign-off ([runs/correlation.rst](runs/correlation.rst)): the
   router's extraction reads 7.1% more wire capacitance than sign-off's, so the final figures of every layout
   are now taken on OpenROAD's extraction of the DEF, as sign-off's, and agree with it (eco-3: setup +5.3 before,
@@ -240,17 +236,15 @@ Open:
   grade's memory-side outputs lost 21.6 ps in the ECO (+63.9 ps left) to the reset tap's load on the core reset
   synchronizer, which B1 buffers off the gate (+14.4 ps back in b1-1g-1). The
   leaf clock nets that took new sinks were not balanced again. Each B0 level is one run.
-- Release 1.3 has not been made. Rel-1.3a ran CI, rebuilt all seven layouts byte for byte and ran `signoff run
-  --release` on the B0 and B1 configurations from a clean clone; `make signoff` over all seven levels with the
-  own checks, the hand-off views in the clean clone and the release runs of A0's three configurations were not
-  run there.
 - Revision B1: the ports do not show the edge at which an error clear acts, so the bench checks only one change
   of outcome inside the window; two clears before the first is carried, a ring reset after the core took the
   clear, and the held clear's action after a core reset are not checked ([runs/b1.rst](runs/b1.rst)). The
   three new registers are compared by rtl's random runs, listed as retimed, since rtl reads the output nets
   that name them as true outputs of inverting flops; equiv and `make b1-equivalence` prove them. The grade's
-  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps), not traced; the grade's B1 setup fell 0.7 ps
-  with the hold round (+28.9 ps, still above B0) because the port reference register at SS changed again. Each B1 level is one run, and one check_wiring loop on a
+  B0 setup at sign-off fell 2.0 ps with the spares (+26.5 ps) and the grade's B1 setup 0.7 ps with the hold
+  round (+28.9 ps, still above B0), both on the same input path with the same delays, because the port
+  reference register at SS changed (b0-1g-t, [runs/b1.rst](runs/b1.rst)); which leaf clock net moved the mean
+  arrival was not measured. Each B1 level is one run, and one check_wiring loop on a
   rerouted tie net in each grade (`spare_g45_tie_net`, `spare_g36_tie_net`) was left in place. The grade's hold
   round shows that a metal-only change that adds a clock sink can move every port class by the port reference
   register's early arrival (0.58 ps here); the round repairs the endpoints that fall below the floor, not the

@@ -79,6 +79,11 @@ runs/ and the README) passed CI, rebuilt all seven layouts byte for byte with bo
 down during its next three levels, and its cache folder, with every result, was lost with it, so rel-1.3 ran
 every step again from the start.
 
+After the release steps, in the same clean clone and on its build folder, ``make check-cases check-kit-cases
+check-placed-cases check-eco-cases check-1g-cases hold-classes-cases b0-cases b0-frozen-cases spares-cases
+digest-cases net-changes-cases b1-cases``, each target alone, saw every bad input fail its check (14 minutes in
+all); CI had run the benches' loop reset cases. ``make model``, which needs Debian's ``rumur``, was not run.
+
 The commits after a4470ae change only runs/ and the README: the trace of the grade's B0 setup loss with the
 spares (b0-1g-t, in the B1 run record), this record, and the README's release section and run rows.
 

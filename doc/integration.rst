@@ -152,7 +152,8 @@ Revision B0 adds register 5, the queue demand marks (Fennec-L2S interface,
 section Register ring). Software that sizes a derivative's queues clears the
 counters, runs the chip's traffic with counter enable at 1, and reads register
 5 at least 32 ring cycles later. A field above 8 at the planned depth shows
-that the bank's requests waited in the input FIFO behind a full queue. In
+that requests of the bank waited in the input FIFO, behind a full queue of any
+bank or for a free return slot. In
 revision A0 the register reads 0, as does every address from 6 to 255 in both
 revisions.
 

@@ -381,9 +381,9 @@ with one exception. When ``rst_core_n`` falls away from a clock edge,
 ``resp_valid`` falls at once, but the other fields may show the last response
 until the next rising edge of ``clk_core``.
 
-A read hit with no contention that is requested in cycle 0 is answered in
-cycle 9, on an idle slice that holds a response credit. The specification's
-limit is 12 cycles.
+A read, write or flush that hits, or a reserved request, with no contention,
+that is requested in cycle 0 is answered in cycle 9, on an idle slice that
+holds a response credit. The specification's limit is 12 cycles.
 
 
 Memory side
@@ -411,9 +411,10 @@ A fill is offered with ``mem_fill_valid``, ``mem_fill_id`` set to the read's
 in a cycle in which ``mem_fill_valid`` and ``mem_fill_ready`` are both high.
 Fills may come in any order and with any latency. After taking a fill the
 slice holds ``mem_fill_ready`` low until the line has been written into its
-bank, for three cycles at the least, so it takes at most one fill every four
-cycles. ``mem_fill_ready`` never waits for ``mem_req_ready`` or for room in
-the memory FIFO, so the memory may hold requests back until its fills have
+bank, for three or four cycles (four when an access of the fill's bank was
+granted in the cycle in which the fill was taken), so it takes at most one
+fill every four cycles. ``mem_fill_ready`` never waits for ``mem_req_ready``
+or for room in the memory FIFO, so the memory may hold requests back until its fills have
 been taken.
 
 Each queue entry has at most one read outstanding, so at most
@@ -432,7 +433,9 @@ Register ring
 A packet is a cycle with ``ring_in_valid`` high. The node registers every
 cycle's fields and passes them on one ``clk_ring`` cycle later, with the node
 count less one (modulo 32). The fields other than ``ring_out_valid`` pass on
-in reset too. A packet that arrives with a node count of 0 is this slice's.
+in reset too. The data of a read of this slice that the node does not take,
+in reset or at the first two edges after the release, is free. A packet that
+arrives with a node count of 0 is this slice's.
 For a write, the addressed register is updated if it is writable, and the
 packet passes on unchanged apart from its node count. For a read, the packet
 passes on with its data replaced by the register's value.
@@ -496,24 +499,29 @@ counts requests whose first bank access hits (a read, write or flush), and a
 replay after a fill is not counted. The miss count counts allocations, that is
 misses that send a read. The conflict count counts the cycles in which at
 least one entry is held only because its bank is busy, an entry that is valid,
-has no dependency, is not in flight and waits for nothing. The counters count
+has no dependency, is not in flight and waits for nothing. The room of the
+memory FIFO and the in-order issue bit are not considered, so an entry whose
+bank is busy counts even when either would also hold it. The counters count
 while the counter enable bit is 1.
 
 A control write with bit 1 set is a clear command. The node holds the command
 until a copy of the control register carries it to the core, and the core
 sets the three counters to 0 once for that copy, within 16 ring cycles after
-the packet leaves the node. Writing 0 to bit 1 has no effect and never
-cancels a command that has not yet been carried, so a clear followed at once
-by another control write is not lost. Clear commands that reach the node
+the packet leaves the node. The conflict count restarts with the cycle that
+the clear's edge ends, which it includes, one cycle before the marks
+restart. Writing 0 to bit 1 has no effect and never cancels a command that
+has not yet been carried, so a clear followed at once by another control write
+is not lost. Clear commands that reach the node
 before the first of them is carried give one clear. A ring read of a counter
 that leaves the node 32 or more ring cycles after the clear packet returns a
 count from after the clear. Bit 1 reads as 0.
 
 The core works on a copy of the control register, and the ring reads status,
 counters and marks from shadows in the node. A control write reaches the core
-within 16 ring cycles after the packet leaves the node. Status, counters and
-marks returned by a ring read are at most 16 ring cycles old, and the shadows
-are updated together from one snapshot of the core.
+within 16 ring cycles after the packet leaves the node. Outside a core reset
+(section Resets), status, counters and marks returned by a ring read are at
+most 16 ring cycles old, and the shadows are updated together from one
+snapshot of the core.
 
 Queue demand marks
 ------------------
@@ -544,10 +552,8 @@ cycles after the clear packet returns marks from after the clear. A read in
 between may return either.
 
 A core reset alone sets the demands and marks to 0, since every request in
-flight is dropped. Until the first copy after the release, a ring read of
-register 5 returns the marks of the last copy made before the reset. After
-the release of either reset, the node takes that first copy at the third
-rising edge of ``clk_ring`` at the earliest and within 16 ring cycles. A read that leaves the node 32 or more ring cycles
+flight is dropped. After the release of either reset, the node takes the
+first copy at the third rising edge of ``clk_ring`` at the earliest and within 16 ring cycles. A read that leaves the node 32 or more ring cycles
 after ``rst_core_n`` rises returns marks recorded after the release. A ring
 reset alone leaves the demands and marks in the core as they are, and they
 go on following the traffic with counter enable at its reset value of 1.
@@ -580,12 +586,14 @@ commands, and both act at the same edge.
 The error clear acts at exactly one rising edge of ``clk_core``: the edge
 after the one at which the core takes the copy that carries it, which is the
 edge at which a counter clear carried by that copy would act. That edge comes
-between 1 and 16 ring cycles after the write packet leaves the node. Status
-[1] is 0 after the edge unless a fill was dropped in the cycle that the edge
-ends. A fill dropped in that cycle sets the bit, so the bit reads 1 after
-the edge, and a fill dropped in any later cycle sets it as before. An error
-found at or after the clear's edge is therefore never lost, while an error
-found after the snapshot that a read returned and before the clear's edge is
+between 1 and 16 ring cycles after the write packet leaves the node. A fill
+dropped in one cycle sets status [1] at the edge that ends the next cycle, so
+status [1] is 0 after the clear's edge unless a fill was dropped in the cycle
+before the one that the edge ends. A fill dropped in the cycle that the edge
+ends, or in any later cycle, sets the bit one edge after its cycle as before.
+A fill dropped in the cycle before the one that the edge ends, or later, is
+therefore never lost, while a fill dropped after the snapshot that a read
+returned and at least two cycles before the one that the clear's edge ends is
 cleared without having been read.
 
 A ring read of status that leaves the node at most 3 ring cycles after the
@@ -601,9 +609,9 @@ core took before the ring reset reached the core's half of the copy loop (at
 most four ``clk_core`` cycles after ``rst_ring_n`` falls) may still act. A
 core reset alone sets the bit to 0 and drops a copy on its way. An error
 clear still held in the node is kept and is carried by the first copy after
-the release, so it acts at that copy's edge, and a fill dropped between the
-release and that edge is cleared unread. Revisions A0 and B0 ignore bit 3, so
-in them only a core reset clears the error bit.
+the release, so it acts at that copy's edge, and a fill dropped after the
+release and at least two cycles before the one that the edge ends is cleared
+unread. Revisions A0 and B0 ignore bit 3, so in them only a core reset clears the error bit.
 
 
 Resets
@@ -623,17 +631,23 @@ of the copy loops is reset too.
 
 A core reset alone drops every request in flight without a response. The
 counters, the marks of revision B0 and the sticky fill-id error bit restart
-from zero, and init done
-reads 0 until the tag sweep has finished. The sweep takes 64 cycles and a few
-more. The ring keeps the control register and copies it to the core within 16
-ring cycles after the release. The slice returns its 8 request credits only
+from zero in the core, and the core's init done is 0 until the tag sweep has
+finished. The sweep takes 64 cycles and a few more. The ring keeps the control
+register and copies it to the core within 16 ring cycles after the release.
+From two ``clk_ring`` edges after ``rst_core_n`` falls until the first copy
+after its release, ring reads of status, counters and marks return the last
+copy made before the reset, however long the reset is held: init done reads
+1, and the counts, the marks and the fill-id error bit keep their old values.
+Software therefore reads these registers 32 ring cycles or more after
+``rst_core_n`` rises. The slice returns its 8 request credits only
 when both the sweep and that first copy have finished, so every request after
 a core reset sees the ring's configuration. While ``rst_ring_n`` is held low
 no copy is made, and the credits wait until the ring leaves reset.
 
 A ring reset alone returns the control register to 0x0000_0001 and drops the
-packet in the node. The core copy of the control register takes that default
-within four ``clk_core`` cycles after ``rst_ring_n`` falls. The
+packet in the node. It also drops a counter clear that the core has not yet
+taken, as it drops an error clear (section Error clear). The core copy of the
+control register takes that default within four ``clk_core`` cycles after ``rst_ring_n`` falls. The
 core's requests, counter values, marks and status are kept. Ring reads of
 status, counters and marks return 0 until the first copy after the release,
 which comes within 16 ring cycles.
@@ -683,12 +697,15 @@ Where requests meet
      - takes effect in the core within 16 ring cycles. Entries waiting for a
        way are woken then
    * - a ring read and a counter update
-     - returns a value at most 16 ring cycles old, never a changing one
+     - returns a value at most 16 ring cycles old outside a core reset,
+       never a changing one
    * - a clear command and a later control write
      - the clear is carried to the core and applied once, whatever the later
        write holds in bit 1
-   * - an error clear and a fill dropped at its edge (revision B1)
-     - the fill sets status [1], so the bit reads 1 after the clear
+   * - an error clear and a fill dropped just before its edge (revision B1)
+     - a fill dropped in the cycle before the one that the clear's edge ends
+       sets status [1] at that edge, so the bit reads 1 after the clear. One
+       dropped in the cycle that the edge ends sets it one edge later
    * - the in-order issue bit and an entry issued before
      - the entry replays when it is woken, even with older entries valid
    * - a reset and a transfer

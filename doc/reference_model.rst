@@ -71,11 +71,12 @@ Ring registers
 
 The class ``Registers`` holds the ring registers as the core sees them, for revision A0, B0 or B1.
 ``write`` applies a control write. Its counter clear, and from B1 its error clear, act at the next
-call of ``edge``, which takes each bank's demand and whether a fill was dropped in the cycle that
-the edge ends. A dropped fill sets status [1], and at an error clear's edge the bit keeps only the
-drop of that cycle. ``core_reset`` sets the counters, the marks and the bit to 0 and keeps a pending
-error clear, which the ring node holds over a core reset. ``ring_reset`` returns control to its
-default and drops a pending error clear. Register 5 reads 0 in A0, and A0 and B0 ignore control
+call of ``edge``, which takes each bank's demand and whether a fill drop sets status [1] at that
+edge. A fill dropped in one cycle sets the bit at the edge that ends the next cycle, so the drop
+given to an edge is one of the cycle before the one that the edge ends, and at an error clear's
+edge the bit keeps only that drop. ``core_reset`` sets the counters, the marks and the bit to 0 and
+keeps a pending error clear, which the ring node holds over a core reset. ``ring_reset`` returns
+control to its default and drops a pending counter clear and a pending error clear. Register 5 reads 0 in A0, and A0 and B0 ignore control
 bit 3.
 
 Throughput model
@@ -149,6 +150,6 @@ and the second pass hits on every line. Forwarded unchanged they use 32 of the 2
 interleaves of one and of eight lines. The throughput tests check the 9-cycle idle latency, the hit
 rate at depth 8, exact rates for one bank (0.5 at depth 12 and 0.2 at depth 1), for one line (0.25)
 and for four return slots, and the release order within each source. The register tests check the
-demand marks against depth and clears, and the error clear of B1: it acts once, a fill dropped at
+demand marks against depth and clears, and the error clear of B1: it acts once, the drop that sets the bit at
 its edge is kept, the counter clear and the error clear leave each other's registers, a ring reset
 drops a pending clear and a core reset keeps it, and A0 and B0 ignore the bit.

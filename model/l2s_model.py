@@ -310,7 +310,9 @@ class Registers:
 
     # The clear's own edge includes no demand. Demand is given whether
     # counting is on or off, and only the edges with counting on take it.
-    # A fill dropped in the cycle that the error clear's edge ends is kept.
+    # A fill dropped in one cycle sets the error bit at the edge that ends the
+    # next cycle, so fill_dropped is the drop of the cycle before the one that
+    # this edge ends, and an error clear's edge keeps it.
     def edge(self, demand, fill_dropped=False):
         if self.error_clear_pending:
             self.error_clear_pending = False
@@ -323,8 +325,8 @@ class Registers:
         elif self.enabled:
             self.marks = [max(mark, count) for mark, count in zip(self.marks, demand)]
 
-    # an error clear that the core has not taken is held in the ring node over
-    # a core reset, and a ring reset drops it
+    # a clear that the core has not taken is held in the ring node over a core
+    # reset, and a ring reset drops it
     def core_reset(self):
         self.counts = dict.fromkeys(self.counts, 0)
         self.marks = [0] * NUM_BANKS
@@ -332,6 +334,7 @@ class Registers:
 
     def ring_reset(self):
         self.control = CONTROL_DEFAULT
+        self.clear_pending = False
         self.error_clear_pending = False
 
     def read(self, address):

@@ -374,6 +374,13 @@ leave reset within 64 ``clk_core`` cycles after the release of
      -
      - never sent
 
+Responses of one source leave in the order of their requests, and the order
+between sources is free. A response may leave once its request is complete
+and every earlier response of its source has left. From revision C0, at
+most 63 other responses leave before it from then on, so with a response
+credit in every cycle it leaves within 64 cycles, whatever traffic the other
+sources send. Revisions A0, B0 and B1 give no such bound.
+
 ``resp_tag`` is the request's ``req_tag``. ``resp_data`` is the line for a
 read and zero for a write, a flush and a reserved opcode. ``resp_status``,
 ``resp_tag`` and ``resp_data`` are zero in every cycle without ``resp_valid``,
@@ -695,7 +702,8 @@ Where requests meet
      - waits until a lock in its bank is cleared or the configuration changes
    * - a ring write and the core's copy
      - takes effect in the core within 16 ring cycles. Entries waiting for a
-       way are woken then
+       way are woken then (in revisions A0 to B1, a miss that chooses its way
+       in the first cycle of the new copy waits for a lock clear instead)
    * - a ring read and a counter update
      - returns a value at most 16 ring cycles old outside a core reset,
        never a changing one

@@ -308,8 +308,10 @@ taken as that entry's fill, so the memory must never send a fill without a
 read.
 
 An entry that waits for a way is woken at the end of the T3 of any replay in
-its bank that clears a lock, and when the core copy of the configuration
-changes. Waiting entries are never ready, so an old blocked entry cannot
+its bank that clears a lock, and in each of the two cycles after the core copy
+of the configuration changes. The bank registers the way mask before the
+victim choice, so an access whose T2 falls in the first cycle of a new copy
+decides on the old mask and applies its wait at the end of the second. Waiting entries are never ready, so an old blocked entry cannot
 starve the replays that would unblock it.
 
 All memory requests leave through the one FIFO in issue order, and the memory
@@ -352,9 +354,13 @@ passes its release bit along its link. When a source's tail leaves in the
 cycle in which the next request of that source is admitted, the new slot gets
 its release bit directly, because its link is written too late for the
 leaving slot to pass the bit on. One response leaves a cycle while the slice
-holds a response credit. Of the slots that may leave, the lowest-numbered
-leaves. The order between sources is free at the port and does not depend on
-this choice.
+holds a response credit. The slots that may leave are served in round robin:
+the search starts at the slot after the last one that left (``leave_start``,
+wrapping from slot 63 to slot 0) and takes the first slot that may leave.
+Each response that leaves ahead of a waiting slot moves the start closer to
+that slot, so a slot that may leave waits for at most 63 other responses,
+even while a source that streams takes each slot it frees again two cycles
+later. The order within a source does not depend on this choice.
 
 
 Reset of one domain

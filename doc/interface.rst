@@ -377,9 +377,8 @@ leave reset within 64 ``clk_core`` cycles after the release of
 Responses of one source leave in the order of their requests, and the order
 between sources is free. A response may leave once its request is complete
 and every earlier response of its source has left. From revision C0, at
-most 63 other responses leave before it from then on, so with a response
-credit in every cycle it leaves within 64 cycles, whatever traffic the other
-sources send. Revisions A0, B0 and B1 give no such bound.
+most 63 other responses leave before it from then on, whatever traffic the
+other sources send. Revisions A0, B0 and B1 give no such bound.
 
 ``resp_tag`` is the request's ``req_tag``. ``resp_data`` is the line for a
 read and zero for a write, a flush and a reserved opcode. ``resp_status``,

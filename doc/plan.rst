@@ -1845,8 +1845,8 @@ interface. The clear's edge comes 1 to 16 ring cycles after the packet leaves
 the node, at or one ring cycle after the edge that samples it, and a fill is
 dropped in the cycle after the edge that takes it. Both bounds keep two core
 cycles to spare. The ports do not show the clear's edge itself, so the rule
-that a fill dropped in the cycle that the edge ends is kept is checked only as
-far as the outcome changes once within those bounds.
+that a fill dropped in the cycle before the one that the edge ends is kept is
+checked only as far as the outcome changes once within those bounds.
 
 A reset of either domain must also reset the other domain's half of the copy
 loops, which no port shows. The sign-off bench may not reach inside the
@@ -1858,6 +1858,42 @@ check failing on copies of the RTL in which either synchronized reset level
 stays high. ``make b1-loop-reset`` and ``make b1-bench-cases`` do the same for
 revision B1 over the ``stray_fill``, ``core_reset`` and ``ring`` runs of its
 bench, since ``stray_fill`` now holds an error clear over each domain's reset.
+
+Revision C0's bench is B1's with ``eco/c0/tb.patch``. The ``order`` run goes
+on with ``response_bound`` and the ``locked`` run with ``config_wake``, each
+also alone. The ring model now resets its copy of control when ``rst_ring_n``
+falls, since the shortest ring reset can fall between two ring edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - sequence
+     - covers
+   * - ``response_bound``
+     - 64 lines cached, the slice's response credits spent, then 63 read hits
+       of source 1, one of source 2 and 200 more of source 1, one a cycle and
+       banks in turn, with credits back in every cycle from 20, 25, 30, 35 or
+       40 cycles after source 2's hit. At most 63 other responses may leave
+       ahead of source 2's, source 1 must still be sending when it leaves, and
+       every response is compared. Each trial is also run after 64 responses
+       of source 3 have left on exactly 64 credits, so that the search starts
+       at slot 0 and source 2's response waits for the whole bound
+   * - ``config_wake``
+     - control 0x0000_0101, a miss Z that takes way 0 of its set with its fill
+       held, and a read W of the same set on the port in cycle *c*, with
+       ``rst_ring_n`` falling for the shortest pulse in cycle *c* - 4 to *c* +
+       6, a set for each trial. W must send one read and be answered while Z
+       waits. Then a control write from way 0 to ways 0 and 1 at two ring
+       phases, with four W, one a bank, reaching the port from 8 cycles before
+       to 135 cycles after the edge that samples the write. Every W must be
+       answered while the Z fills are held, and each sweep must see W woken
+       at one end and allocated at once at the other, with one change between
+
+The ports show neither a response's completion nor the cycle of a wake, so
+``response_bound`` takes source 2's hit as complete once the credits return,
+at least 20 cycles after the hit, and ``config_wake`` checks its sweeps'
+coverage from the read delays alone.
 
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

@@ -22,6 +22,7 @@ include mk/b0_signoff.mk
 include mk/b0_spares.mk
 include mk/b1.mk
 include mk/b1_signoff.mk
+include mk/c0.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 

@@ -23,6 +23,7 @@ include mk/b0_spares.mk
 include mk/b1.mk
 include mk/b1_signoff.mk
 include mk/c0.mk
+include mk/c0_signoff.mk
 
 .PHONY: synth floorplan place check-placed cts route gds layout equivalence equivalence-placed layout-equivalence FORCE
 

@@ -1,7 +1,7 @@
 CI := build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g ci-b0 ci-b1
+.PHONY: ci ci-model ci-function ci-place ci-equivalence ci-early ci-floorplan ci-kit ci-1g ci-b0 ci-b1 ci-c0
 
 # each step records its own verdict, so that one failure does not hide the others
 ci:
@@ -17,6 +17,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-1g && touch $(CI)/grade_1g.passed || touch $(CI)/grade_1g.failed
 	-@$(MAKE) --no-print-directory ci-b0 && touch $(CI)/revision_b0.passed || touch $(CI)/revision_b0.failed
 	-@$(MAKE) --no-print-directory ci-b1 && touch $(CI)/revision_b1.passed || touch $(CI)/revision_b1.failed
+	-@$(MAKE) --no-print-directory ci-c0 && touch $(CI)/revision_c0.passed || touch $(CI)/revision_c0.failed
 	-@df -Pk build/. | awk 'NR == 2 { printf "ci: %d GiB free under build/ after the steps\n", $$4 / 1048576 }'
 	@ls $(CI) | sed -n 's/\.\(passed\|failed\)$$/ \1/p' | sort
 	@passed=$$(ls $(CI) | grep -c '\.passed$$'); failed=$$(ls $(CI) | grep -c '\.failed$$'); \
@@ -75,17 +76,26 @@ ci-b1: b1-sources
 	signoff run signoff/fennec_l2s_b1.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-b1
 	$(MAKE) --no-print-directory b1-loop-reset b1-bench-cases
 
-# the whole sign-off, every level of both grades and all three revisions from a clean checkout: the layout, its
+# revision C0: the patches of B0, B1 and C0 applied to copies, then C0's bench, mutants and coverage, and the early
+# sign-off of both C0 levels on their synthesized netlists, since CI places neither
+ci-c0: c0-sources
+	signoff run signoff/fennec_l2s_c0.toml --only design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci-c0
+	$(MAKE) --no-print-directory c0-synth c0-synth-1g
+	signoff run signoff/fennec_l2s_c0.toml --early $(C0)/synth/fennec_l2s.v -j $(CI_CORES) --out build/signoff/ci-c0-early
+	signoff run signoff/fennec_l2s_1g_c0.toml --early $(C0_1G)/synth/fennec_l2s.v -j $(CI_CORES) --out build/signoff/ci-c0-1g-early
+
+# the whole sign-off, every level of both grades and all four revisions from a clean checkout: the layout, its
 # sign-off and the project's own checks, then the late kit and its check, the ECO, the ECO's sign-off and its
 # own check, the 1 GHz grade's layout, its sign-off and its own checks, then B0's ECO of each grade with its
-# spares, sign-off and own checks, and B1's metal-only ECO of each B0 base with its sign-off and own checks
+# spares, sign-off and own checks, B1's metal-only ECO of each B0 base with its sign-off and own checks, and
+# C0's new layout of each grade with its sign-off and own checks
 # Every layout and the views that several levels read are built first, one step at a time; the levels then run
 # SIGNOFF_STREAMS at a time, each into build/signoff/levels/LEVEL.log, and SIGNOFF_FLAGS goes to each sign-off
 # run (--release for a release). Each level runs even when another fails, and the exit status covers them all.
 SIGNOFF_CORES ?= 10
 SIGNOFF_STREAMS ?= 1
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := signoff-800 eco-signoff signoff-1g b0-signoff b0-signoff-1g b1-signoff b1-signoff-1g
+SIGNOFF_LEVELS := signoff-800 eco-signoff signoff-1g b0-signoff b0-signoff-1g b1-signoff b1-signoff-1g c0-signoff c0-signoff-1g
 .PHONY: signoff signoff-builds signoff-800
 signoff:
 	@mkdir -p build/signoff/levels
@@ -97,7 +107,7 @@ signoff:
 	echo "signoff: every level $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 
-# the layouts of all seven levels, and A0's hand-off LEF, which the later levels' own checks compare with
+# the layouts of all nine levels, and A0's hand-off LEF, which the later levels' own checks compare with
 signoff-builds: kit
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory $(BUILD)/handoff/fennec_l2s.lef
@@ -107,6 +117,8 @@ signoff-builds: kit
 	$(MAKE) --no-print-directory b0-eco-1g
 	$(MAKE) --no-print-directory b1-eco
 	$(MAKE) --no-print-directory b1-eco-1g
+	$(MAKE) --no-print-directory layout-c0
+	$(MAKE) --no-print-directory layout-c0-1g
 
 # the 800 MHz layout's sign-off and the project's own checks on it
 signoff-800:

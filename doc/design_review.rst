@@ -35,6 +35,12 @@ against the rest of the plan before the change was written. M-6 to M-10 were
 found while the spares and the B1 ECO were built, each shown by a run before
 its fix.
 
+C-1 to C-6 come from a review of revision C0, the round-robin release and the
+configuration wake held for two cycles, worked through against the
+specification and the interface after the change was written. No design
+fault was shown. C-1 corrected a figure of the interface, and the others
+complete the specification or name what the bench leaves out.
+
 Each row names the testbench run or layout run that checks the fix. Results
 are kept with the runs and in the sign-off reports. The same-line case of DR-2
 and the release case of DR-3 are also states of the bank pipeline model,
@@ -489,3 +495,60 @@ whose results are listed in Protocol models.
        grade), routed and spliced as the first round's nets.
      - ``make b1-path-classes-1g``: crossbar inputs' hold +10.2 to +10.7 ps,
        class budget PASS
+   * - C-1
+     - The interface bounded a response's wait by 63 others counted at the
+       port from its completion. Up to three responses already chosen reach
+       the port after the completion edge, and the slot is chosen from its
+       second cycle after completion at the earliest, so a miss whose fill
+       comes while another source streams can see 65 others sent first.
+     - not serious
+     - The interface states 65 at the port, counted from completion, and 63
+       at the release choice, counted from the cycle in which the slot may
+       leave, unless a core reset drops the response.
+     - C0 bench run test=order (``response_bound``, the 63 with no response
+       chosen in between); the case of a held fill is not in the bench
+   * - C-2
+     - Read literally, a wake clears only waits already stored, so a miss
+       whose T2 falls in the first cycle of a new copy, and whose wait is set
+       at the edge of the second wake, would still wait.
+     - minor
+     - The specification states that a wake at an edge also cancels a wait
+       that the same edge sets, as the bank queue has done since A0.
+     - C0 bench run test=locked (``config_wake``)
+   * - C-3
+     - A ring reset that reaches the core one cycle after a copy changes it
+       changes the copy twice in two cycles. The second wake of the first
+       change and the first of the second must both reach the queues, and
+       the remembered cycle must not be cleared by the ring reset.
+     - minor
+     - The specification states that the ring reset's default counts as a
+       change and that ``config_changed`` is cleared by a core reset alone.
+     - not in the bench: ``config_wake`` sweeps a ring reset alone and a
+       control write alone, never both within three cycles
+   * - C-4
+     - A tail that leaves as its source's next request is admitted has its
+       link written after it leaves. If a later request of another source
+       took that slot with the link still set, its departure would pass a
+       release bit along the old link.
+     - minor
+     - The specification states that taking a slot clears its link, as the
+       RTL has done since A0.
+     - bench runs test=order and test=random; no directed case
+   * - C-5
+     - The slot-0 form of ``response_bound`` starts the search at slot 0 only
+       if source 3's 64 requests fill every slot before any leaves and the
+       lines are cached before them, and ``config_wake``'s sweep end of 135
+       cycles holds at 1,250 ps only.
+     - minor
+     - The specification states both conditions and the period.
+     - C0 bench runs test=order and test=locked
+   * - C-6
+     - The plan gave the new search no path class, although an ECO trial
+       missed timing on it by 220 ps, and added the spares after routing,
+       which a new run need not do.
+     - minor
+     - None in the plan: each grade is synthesized and laid out anew, so the
+       search sits on a path that synthesis builds for its period, and the
+       spare stage keeps B0's place in the flow, after the routed repair.
+     - c0-so-2 and c0-1g-so-2 (setup met at both periods); c0-1 and c0-1g-1
+       routed with 0 markers with the spares

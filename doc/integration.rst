@@ -104,6 +104,12 @@ Crossbar port
 * The crossbar holds at most 8 request credits and sends only against one.
 * At most 255 response credits may be outstanding, since the slice counts
   them in 8 bits.
+* From revision C0, a response that may leave waits for at most 63 other
+  responses (Fennec-L2S interface, section Responses). Revisions A0, B0 and
+  B1 send the lowest-numbered return slot first, so a source that keeps the
+  response port busy at one response a cycle can hold another source's
+  response back for as long as it does so. A crossbar in front of those
+  revisions must not rely on a bound.
 * ``resp_status``, ``resp_tag`` and ``resp_data`` may show the last response
   for the part of a cycle after ``rst_core_n`` falls, while ``resp_valid`` is
   already low. They must be sampled only with ``resp_valid``.
@@ -169,6 +175,13 @@ status again after each clear. The counter clear (bit 1) never touches
 the error bit, and a ring reset drops an error clear that has
 not reached the core yet.
 
+Revision C0 wakes a miss that waits for a way at every change of the core
+copy of the control register, as the interface states. In revisions A0, B0
+and B1 a miss whose way choice falls in the first cycle of a new copy (after
+a control write or a ring reset) decides on the old way mask and then waits
+for a lock in its bank to be cleared, so widening the way mask does not
+release it until another miss of that bank replays.
+
 
 Hand-off views
 ==============
@@ -206,6 +219,14 @@ recorded by a digest of every instance's master, place and orientation
 (``eco/b0/base_800.digest.gz``, ``base_1g.digest.gz``), which ``make
 b0-digest-compare`` and ``b0-digest-compare-1g`` check against a rebuilt
 layout.
+
+Revision C0 is a new layout of each grade, synthesized from the C0 RTL on
+the late kit in release 1.0's outline, pins and supply straps, so every cell
+and wire is new while the LEF stays A0's (``make c0-own-checks`` and
+``c0-own-checks-1g`` compare it). Its views are written by ``make
+handoff-c0`` to ``build/flow_c0/handoff`` and by ``make handoff-c0-1g`` to
+``build/flow_c0_1g/handoff``, under the same names. The C0 layouts carry
+spare groups of B0's kind, placed on the new layouts.
 
 Revision B1 is a metal-only change of those bases: it uses spare cells and
 rewires M1 to M4 with their vias (V1 to V3), and keeps every cell, fill and
@@ -304,3 +325,14 @@ and their output nets carry the registers' names
        new chain lengths and the path class budgets are the project's own
        checks (``make b1-own-checks``, ``b1-own-checks-1g``,
        ``b1-path-classes``)
+   * - C0 sign-off
+     - ``signoff/fennec_l2s_c0.toml`` and ``fennec_l2s_1g_c0.toml`` with
+       ``design_c0.json`` and ``design_1g_c0.json``, which name the patched
+       RTL and bench under ``build/c0/src``, and each grade's clocking file
+       and limits
+     - late kit (``make c0-signoff``, ``make c0-signoff-1g``)
+     - placement, clock tree and logic are new and are not compared with
+       B1; outline, pins and pin order are (frozen check), and banned
+       instances, macro places, the SLVT share, scan shift and the spare
+       groups are the project's own checks (``make c0-own-checks``,
+       ``c0-own-checks-1g``)

@@ -377,8 +377,11 @@ leave reset within 64 ``clk_core`` cycles after the release of
 Responses of one source leave in the order of their requests, and the order
 between sources is free. A response may leave once its request is complete
 and every earlier response of its source has left. From revision C0, at
-most 63 other responses leave before it from then on, whatever traffic the
-other sources send. Revisions A0, B0 and B1 give no such bound.
+most 65 other responses are sent after its request completes and before it,
+whatever traffic the other sources send, unless a core reset drops it. The
+release choice lets at most 63 others go first once the slot may leave
+(Fennec-L2S specification, section Return buffer), and the rest were already
+chosen when the slot was written. Revisions A0, B0 and B1 give no such bound.
 
 ``resp_tag`` is the request's ``req_tag``. ``resp_data`` is the line for a
 read and zero for a write, a flush and a reserved opcode. ``resp_status``,

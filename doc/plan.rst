@@ -311,7 +311,12 @@ An entry that waits for a way is woken at the end of the T3 of any replay in
 its bank that clears a lock, and in each of the two cycles after the core copy
 of the configuration changes. The bank registers the way mask before the
 victim choice, so an access whose T2 falls in the first cycle of a new copy
-decides on the old mask and applies its wait at the end of the second. Waiting entries are never ready, so an old blocked entry cannot
+decides on the old mask and applies its wait at the end of the second. A wake
+at an edge also cancels a wait that the same edge sets. The change is seen by
+comparing the copy with its next value, so the default that a ring reset puts
+into the copy counts as a change too, and the remembered second cycle
+(``config_changed``) is cleared by a core reset alone. Waiting entries are
+never ready, so an old blocked entry cannot
 starve the replays that would unblock it.
 
 All memory requests leave through the one FIFO in issue order, and the memory
@@ -348,7 +353,7 @@ taken in it, so a slot whose response leaves in cycle *n* is taken again in
 cycle *n* + 2 at the earliest.
 
 Each slot holds the source, status and a link to the next slot of the same
-source. A slot may leave when it is complete and its release bit is set,
+source. Taking a slot clears its link. A slot may leave when it is complete and its release bit is set,
 which happens when no older slot of its source is waiting. The leaving slot
 passes its release bit along its link. When a source's tail leaves in the
 cycle in which the next request of that source is admitted, the new slot gets
@@ -1650,6 +1655,75 @@ so the three new registers are listed as retimed and compared by rtl's random
 runs, and ``make b1-equivalence`` proves the B1 netlist against the B1 RTL.
 
 
+Revision C0: release order and configuration wake
+=================================================
+
+Releases 1.0 to 1.3 carry revisions A0, B0 and B1. Revision C0 changes two
+rules of the RTL and keeps B1's error clear. The return buffer serves the
+slots that may leave in round robin (section Return buffer), so that a
+response that may leave waits for at most 63 others (Fennec-L2S interface,
+section Responses), and the configuration wake is held for a second cycle
+(section Ordering, replay and locks). No port, register address, clock, mode,
+macro, limit or target changes.
+
+The round robin needs a 6-bit start register in the return buffer
+(``u_return_buffer.leave_start``), and the wake one more flop in the counters
+unit (``u_counters.config_changed``), which remembers a change of the copy
+for the second cycle. C0's RTL and bench changes are the patches
+``eco/c0/rtl.patch`` and ``eco/c0/tb.patch``, applied after B0's and B1's to
+copies under ``build/c0/src`` (``make c0-sources``); ``design_c0.json`` and
+``design_1g_c0.json`` name the copies.
+
+C0 is laid out by a new run of each grade, not by an ECO of the B1 layouts.
+The start register and its search sit in front of the release encoder, whose
+path into the release bits holds little slack in B1, and that path also
+feeds the 64 release bits, the free bits and the response's fields. Put in
+front of B1's encoder by an ECO, the round robin left the 800 MHz layout
+220 ps short (c0-eco-1), and rebuilding the encoder and everything it drives
+from the C0 netlist (about 2,950 cells) overflowed the routes beside the
+return buffer (c0-eco-3).
+A base-layer revision changes every mask in any case.
+
+Each grade is synthesized from the C0 RTL on the late kit and laid out by the
+flow's own stages in release 1.0's outline, pins and supply straps, as the 1
+GHz grade is built (section 1 GHz grade). The 800 MHz layout takes the late
+kit's LVT and RVT cells and release 1.0's core size from ``flow/c0_800.tcl``,
+and picks the port reference register on the routed extraction as the grade
+does. The grade takes ``flow/grade_1g.tcl``. A stage of its own
+(``flow/spares.tcl``) adds B0's spare groups to the routed database before
+fill, with the same types, covering and keep-outs (section Spare cells), so
+that C0 keeps room for a metal-only change. The stage runs after the routed
+repair, as B0's does, and keeps the routed database before it. The stages up
+to routing run in
+``build/c0_route`` and ``build/c0_route_1g``, and the spare stage and the
+finishing stage in ``build/flow_c0`` and ``build/flow_c0_1g`` (``make
+layout-c0``, ``layout-c0-1g``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - level
+     - start
+     - configuration
+     - limits
+   * - ``fennec_l2s_c0``
+     - synthesis of the C0 RTL
+     - ``signoff/fennec_l2s_c0.toml``
+     - the 800 MHz block's
+   * - ``fennec_l2s_1g_c0``
+     - synthesis of the C0 RTL
+     - ``signoff/fennec_l2s_1g_c0.toml``
+     - the 1 GHz grade's
+
+Each C0 configuration has a frozen table that keeps the ports, pins, pin
+order and outline of route-11, as the grade's does, and lists the carried
+error clear as a qualified crossing, as B1's does. The own checks (``make
+c0-own-checks``, ``c0-own-checks-1g``) add no banned cell, route-11's
+outline, pins and macro places, scan shift through every chain, the
+floorplan and cell rules with the SLVT share, the LEF against A0's and the
+spare groups.
+
 Protocol model check
 ====================
 
@@ -1877,7 +1951,8 @@ falls, since the shortest ring reset can fall between two ring edges.
        40 cycles after source 2's hit. At most 63 other responses may leave
        ahead of source 2's, source 1 must still be sending when it leaves, and
        every response is compared. Each trial is also run after 64 responses
-       of source 3 have left on exactly 64 credits, so that the search starts
+       of source 3, sent after the lines are cached and while the slice holds
+       no credit, have left on exactly 64 credits, so that the search starts
        at slot 0 and source 2's response waits for the whole bound
    * - ``config_wake``
      - control 0x0000_0101, a miss Z that takes way 0 of its set with its fill
@@ -1892,8 +1967,11 @@ falls, since the shortest ring reset can fall between two ring edges.
 
 The ports show neither a response's completion nor the cycle of a wake, so
 ``response_bound`` takes source 2's hit as complete once the credits return,
-at least 20 cycles after the hit, and ``config_wake`` checks its sweeps'
-coverage from the read delays alone.
+at least 20 cycles after the hit, and checks the 63 of the release choice with
+no response chosen in between. ``config_wake`` checks its sweeps' coverage
+from the read delays alone, and the sweep's end of 135 cycles after the
+sampling edge covers the 16 ring cycles of the copy at the bench's period of
+1,250 ps.
 
 The results of these runs are kept with the runs and in the sign-off reports,
 not in this document.

@@ -98,7 +98,10 @@ later. Response credits are never short. The model follows these rules:
 - An entry is in flight from its grant (T0) to the end of T3, when it is freed.
 - The return slot is written at the end of T4 and may be released from the next cycle, when no
   older slot of the same source is waiting. One slot is released each cycle and the response
-  reaches the port two cycles later.
+  reaches the port two cycles later. Of the slots that may be released, the model takes the
+  oldest. From revision C0 the RTL serves them in round robin by slot number (Fennec-L2S
+  specification, section Return buffer), which changes only the order between sources, on which
+  no figure of the model depends.
 
 Banks are drawn uniformly at random. By default every request goes to a different line, so no
 request depends on another, and every request carries the same source tag. With these timings a

@@ -129,3 +129,9 @@ endef
 $(eval $(call c0_layout_rules,$(LAYOUT_C0),$(C0_ROUTE),flow/c0_800.tcl,$(FUNC_SDC),c0-route))
 $(LAYOUT_C0_1G)/final.gds: STREAM_FLAVOURS = L R SL
 $(eval $(call c0_layout_rules,$(LAYOUT_C0_1G),$(C0_ROUTE_1G),flow/grade_1g.tcl,constraints/fennec_l2s_1g_func.sdc,c0-route-1g))
+
+# the README's picture of the 800 MHz C0 layout, drawn as the others are
+doc/images/fennec_l2s_c0.png: $(LAYOUT_C0)/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	RESOLUTION=0.6 $(call run_picture,$(LAYOUT_C0)/final.def,$(LAYOUT_C0)/readme.png)
+	cp $(LAYOUT_C0)/readme.png $@

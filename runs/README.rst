@@ -79,7 +79,7 @@ b0-2        trial    B0 ECO, eco-3   +32.1           0       +12.3 / +5.1       
 b0-3        aa31a95  B0 ECO, eco-3   +32.1           0       +33.1 / +12.6            0    58,306
 b0-1g-2     aa31a95  B0 ECO, 1g-6    +29.5           0       +31.1 / +9.0             0    50,116
 b0-so-1     0032b5f  B0 sign-off     see record                                            58,306
-b0-1g-so-1 0032b5f  B0 sign-off     see record                                            50,116
+b0-1g-so-1  0032b5f  B0 sign-off     see record                                            50,116
 b0-4        feaade8  B0 ECO, eco-3   +32.2           0       +33.0 / +12.5            0    58,305
 b0-1g-3     feaade8  B0 ECO, 1g-6    +29.5           0       +31.1 / +9.1             0    50,107
 b0-5        65e2cd8  B0 ECO, eco-3   +32.9           0       +31.2 / +12.6            0    58,308
@@ -112,7 +112,7 @@ b1-so-1     48a2191  B1 sign-off     +32.2           0       +35.1 / +11.4      
 b1-1g-so-1  48a2191  B1 sign-off     +29.6           0       +31.4 / +9.7             0    51,059  53.7%
 b1-1g-2     563aed0  B1 hold round   +29.2           0       +31.4 / +10.1            0    51,059
 b1-1g-so-2  563aed0  B1 sign-off     +28.9           0       +30.7 / +10.7            0    51,059  53.7%
-b0-1g-t     4cd7940  timing, b0-1g-6 +28.5           0       +30.3 / +9.4                    50,201
+b0-1g-t     4cd7940  b0-1g-6 timing  +28.5           0       +30.3 / +9.4                  50,201
 rel-1.3     a4470ae  release layout  +105.1          0       +36.3 / +10.0            0    51,144  53.4%
 rel-1.3     a4470ae  release ECO     +32.8           0       +36.4 / +12.4            0    57,909  54.1%
 rel-1.3     a4470ae  release 1 GHz   +30.3           0       +31.3 / +9.3             0    49,693  53.4%
@@ -120,6 +120,15 @@ rel-1.3     a4470ae  release B0      +32.8           0       +35.1 / +11.4      
 rel-1.3     a4470ae  release B0 1g   +26.5           0       +28.3 / +9.4             0    51,059  53.7%
 rel-1.3     a4470ae  release B1      +32.2           0       +35.1 / +11.4            0    59,300  54.4%
 rel-1.3     a4470ae  release B1 1g   +28.9           0       +30.7 / +10.7            0    51,059  53.7%
+c0-eco-1    trial    C0 ECO of b1-1  -219.9          -18478  +35.1 / +11.3            0    59,858
+c0-eco-2    trial    C0 ECO, cones   stopped                                 190%     (a)  59,300
+c0-eco-3    trial    C0 ECO, cut     -124.3 placed   -5,967  +36.4 / +10.1   226%     (a)  59,300
+c0-1        77eba65  GDS, C0         +96.4           0       +40.0 / +12.1   0        0    51,976
+c0-1g-1     77eba65  GDS, C0 1 GHz   +15.6           0       +27.3 / +11.4   0        0    52,099
+c0-so-1     trial    C0 sign-off     +96.0           0       +39.1 / +12.1            0    51,976  53.8%
+c0-1g-so-1  trial    C0 sign-off     +17.3           0       +29.0 / +11.8            0    52,099  53.7%
+c0-so-2     77eba65  C0 sign-off     +96.0           0       +39.1 / +12.1            0    51,976  53.8%
+c0-1g-so-2  77eba65  C0 sign-off     +17.3           0       +29.0 / +11.8            0    52,099  53.7%
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -200,6 +209,16 @@ b0-1g-6, the grade's B0 layout without spares, byte for byte, and ``signoff run 
 release 1.3, all seven levels from a clean clone of a4470ae to ``signoff run --release`` on the seven
 configurations, recorded in `Releases`_.
 
+C0-eco-1 to c0-eco-3 are ECO trials of revision C0 on b1-1's routed database, by scripts that were not kept:
+a patch in series in front of B1's release encoder (setup and TNS after the ECO's routed repair), B0's cone copy
+of every changed register and address pin, and the same cones cut at the nets that b1-1 carries (setup at the
+ECO's placement). The overflow of these two is the worst gcell's use of its tracks at global route, and (a)
+marks detailed routes stopped after their second pass with 174,042 and 129,657 markers; their cell counts are the
+start's. C0-1 and c0-1g-1 are ``make layout-c0`` and ``layout-c0-1g``, new runs of the C0 RTL on the late kit with
+the spare stage, and c0-so-1 and c0-1g-so-1 their first sign-offs, on the working checkout before 77eba65, which
+failed only on the crossing into the new ``config_changed`` flop and the missing record. C0-so-2 and c0-1g-so-2
+are ``make c0-signoff`` and ``c0-signoff-1g`` at 77eba65 with ``--record``. All are recorded in `Revision C0`_.
+
 Records
 -------
 
@@ -227,6 +246,9 @@ Records
 - Revision B1 (b1.rst): the bench run on B0's RTL that justified the RTL patch, the B1 bench, mutants and
   coverage, the spare group beside the reset select gate with B0's sign-off again, the metal-only ECO of both B0
   bases with its path classes, the grade's hold round, and the B1 sign-offs.
+- Revision C0 (c0.rst): the bench run on B1's RTL that justified the RTL patch, the C0 bench and what it leaves
+  out, the three ECO trials and why C0 is a new layout, both layouts with their spare groups, their own checks
+  and the C0 sign-offs.
 
 .. _First routed layouts: first_routed_layouts.rst
 .. _First sign-off: first_signoff.rst
@@ -240,3 +262,4 @@ Records
 .. _Releases: release.rst
 .. _Revision B0: b0.rst
 .. _Revision B1: b1.rst
+.. _Revision C0: c0.rst

@@ -60,6 +60,21 @@ fennec_l2s_1g_b1,setup_slack_ns,0.028867
 fennec_l2s_1g_b1,synth_cells,38679
 fennec_l2s_1g_b1,timed_endpoints,54086
 fennec_l2s_1g_b1,wire_length_um,970833
+fennec_l2s_1g_c0,bench_hit_latency_cycles,9
+fennec_l2s_1g_c0,bench_hits_per_cycle,0.999
+fennec_l2s_1g_c0,cell_area_um2,7530.88
+fennec_l2s_1g_c0,core_area_um2,71157.2
+fennec_l2s_1g_c0,die_area_um2,73544.6
+fennec_l2s_1g_c0,excepted_endpoints,560
+fennec_l2s_1g_c0,exceptions,15
+fennec_l2s_1g_c0,hold_slack_ns,0.011845
+fennec_l2s_1g_c0,max_delays_ns,1
+fennec_l2s_1g_c0,period_ns,1
+fennec_l2s_1g_c0,power_mw,179.734
+fennec_l2s_1g_c0,setup_slack_ns,0.017308
+fennec_l2s_1g_c0,synth_cells,39383
+fennec_l2s_1g_c0,timed_endpoints,54114
+fennec_l2s_1g_c0,wire_length_um,937780
 fennec_l2s_b0,b0_nets_rerouted,1200
 fennec_l2s_b0,bench_hit_latency_cycles,9
 fennec_l2s_b0,bench_hits_per_cycle,0.999
@@ -91,6 +106,21 @@ fennec_l2s_b1,setup_slack_ns,0.032153
 fennec_l2s_b1,synth_cells,38697
 fennec_l2s_b1,timed_endpoints,54086
 fennec_l2s_b1,wire_length_um,959138
+fennec_l2s_c0,bench_hit_latency_cycles,9
+fennec_l2s_c0,bench_hits_per_cycle,0.999
+fennec_l2s_c0,cell_area_um2,7640.55
+fennec_l2s_c0,core_area_um2,71157.2
+fennec_l2s_c0,die_area_um2,73544.6
+fennec_l2s_c0,excepted_endpoints,560
+fennec_l2s_c0,exceptions,15
+fennec_l2s_c0,hold_slack_ns,0.012129
+fennec_l2s_c0,max_delays_ns,1.25
+fennec_l2s_c0,period_ns,1.25
+fennec_l2s_c0,power_mw,144.033
+fennec_l2s_c0,setup_slack_ns,0.095957
+fennec_l2s_c0,synth_cells,39947
+fennec_l2s_c0,timed_endpoints,54114
+fennec_l2s_c0,wire_length_um,928897
 fennec_l2s_eco,bench_hit_latency_cycles,9
 fennec_l2s_eco,bench_hits_per_cycle,0.999
 fennec_l2s_eco,cell_area_um2,7854.76

@@ -13,7 +13,11 @@ queue depth can be chosen from measured traffic, and is carried into both releas
 `fennec_l2s_b0` from eco-3 and `fennec_l2s_1g_b0` from the grade's 1g-6. Both B0 layouts carry spare cells, and
 revision B1 is the first change made with them: control bit 3, an error clear for the sticky fill-id error bit,
 carried into both B0 layouts by a metal-only ECO (`fennec_l2s_b1` and `fennec_l2s_1g_b1`) that uses spares and
-rewires M1 to M4 only.
+rewires M1 to M4 only. Revision C0 mends two faults of A0 to B1: it serves the return slots in round robin, so that
+one source's stream can no longer hold another source's response back without bound, and holds the configuration
+wake for a second cycle. Its two layouts (`fennec_l2s_c0` and `fennec_l2s_1g_c0`) are new runs of the C0 RTL on the
+late kit in release 1.0's outline and pins, with spare groups, since the change could not be carried into the B1
+layouts by an ECO.
 
 ![routed layout](doc/images/fennec_l2s.png)
 
@@ -34,6 +38,10 @@ nets, so they have no picture of their own.
 
 ![spare cell groups of the 800 MHz B0 layout](doc/images/fennec_l2s_b0_spares.png)
 
+The 800 MHz C0 layout (c0-1, commit 77eba65) is below, made by `make doc/images/fennec_l2s_c0.png`.
+
+![routed layout of revision C0 at 800 MHz](doc/images/fennec_l2s_c0.png)
+
 ## Release
 
 This is release 1.3 of Fennec-L2S, at commit a4470ae. It re-issues revision B0 with spare cells in both of its
@@ -49,8 +57,10 @@ seven layouts with the LEF compares. CI passed (10 of 10), all seven layouts reb
 equalled their digests, `make signoff` passed every level, and the seven release runs gave SIGNOFF PASS (29
 passed on the 800 MHz layout, 30 on each of the others, every recorded figure matched)
 ([runs/release.rst](runs/release.rst)). Release 1.2 was commit 4cd7940 (release-3), release 1.1 commit 3582b4f
-(release-2) and release 1.0 commit 5353872 (release-1). The commits after a4470ae change only runs/ and this
-README: the trace of the grade's B0 setup loss with the spares (b0-1g-t) and the release record.
+(release-2) and release 1.0 commit 5353872 (release-1). The commits after a4470ae add the trace of the grade's B0
+setup loss with the spares (b0-1g-t), the release record, corrections of the interface, integration notes and
+reference model, and revision C0 (below), which is not in a release: its two levels were signed off in the
+working checkout, not from a clean clone, and the release's seven levels were not run again.
 
 ## Targets and results
 
@@ -60,9 +70,9 @@ are judged at SS. The frozen layout is timed on the installed kit and the ECO's 
 capacitance is 10% higher on M1 to M4 and 6% on M5 to M7. The SRAM models have typical timing views only, so
 paths that touch a macro, the macro power and the IR drop are estimates. The 1 GHz grade is built and timed on
 the late kit. Where its targets differ from the 800 MHz block's, its own column names them (Fennec-L2S
-specification, section 1 GHz grade). The B0 and B1 levels are timed on the late kit with their grade's targets.
-runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-5, b0-1g-so-5, b1-so-1 and
-b1-1g-so-2.
+specification, section 1 GHz grade). The B0, B1 and C0 levels are timed on the late kit with their grade's
+targets. runs/signoff.csv holds the recorded figures of signoff-6, eco-so-3, 1g-so-2, b0-so-5, b0-1g-so-5, b1-so-1,
+b1-1g-so-2, c0-so-2 and c0-1g-so-2.
 
 Sign-off's power is the workload run's power at SS with extracted parasitics. For each macro it adds the
 specification's figure (6.0, 3.0 and 1.0 mW a macro at 800 MHz, 68 mW in all; 7.5, 3.75 and 1.25 mW in the
@@ -70,29 +80,29 @@ grade, 85 mW) to the macro's own Liberty power at the workload's activity, so th
 block's 143.7 mW is 68 mW of specification figures and 63.2 mW from the Liberty views, and of the grade's
 179.5 mW 85 mW and 78.3 mW. The static IR drop is computed from the same power of each instance.
 
-| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz with spares, b0-9 (b0-so-5) | B0 of the 1 GHz grade with spares, b0-1g-8 (b0-1g-so-5) | B1 at 800 MHz, b1-1 (b1-so-1) | B1 of the 1 GHz grade, b1-1g-2 (b1-1g-so-2) |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +26.5 ps | setup slack +32.2 ps | 1,000 ps: setup slack +28.9 ps |
-| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) | hold slack +11.4 ps (FF) | hold slack +10.7 ps (FF) |
-| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps | setup slack +811 ps, hold +11.4 ps; chains 0 and 15 at 776 and 197 flops | setup slack +631 ps, hold +10.7 ps; chains 0 and 15 at 776 and 197 flops |
-| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps |
-| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
-| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns | the same 15 exceptions, and the carried error clear as a qualified crossing | the same 15 exceptions, longest bound 1.0 ns |
-| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS | slew 39 ps at TT, latency 256 ps at SS; tree unchanged but for 80 new sinks on its leaf nets (frozen check); spare flops tied off it | slew 38 ps at TT, latency 252 ps at SS; tree unchanged but for 80 new sinks (frozen check); spare flops tied off it | unchanged but for 3 spare flops on leaf nets (frozen check) | unchanged but for 3 spare flops on leaf nets (frozen check) |
-| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) | unchanged (frozen check), 54.4% routed | unchanged (frozen check), 53.7% routed | unchanged, every cell and fill in place (frozen check, base layers) | unchanged, every cell and fill in place (frozen check, base layers) |
-| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 2 listed nets; 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 1 listed net; 0 router markers, 0 DRC violations |
-| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) | 0% (`make b1-own-checks`) | 3.7% (`make b1-own-checks-1g`) |
-| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS |
-| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 59,300, 884 of them spares | 51,059, 858 of them spares | 59,300 (17 spares used) | 51,059 (21 spares used) |
-| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 8,019 um2 | 7,505 um2 | 8,019 um2 | 7,505 um2 |
-| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved | 20, unmoved | 20, unmoved |
-| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) | 9 cycles (B1 bench run test=latency) | 9 cycles (B1 bench run test=latency) |
-| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B1 bench run test=workload) | 0.999 (B1 bench run test=workload) |
-| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS | 144.2 mW at SS | 179.6 mW at SS |
-| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) | 0 (`make b1-own-checks`) | 0 (`make b1-own-checks-1g`) |
-| ECO changes | reported |  | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 1,483 added (599 of the ECO, 884 spares), 92 removed, 0 resized, 0 moved, 1,200 nets rerouted (frozen check, b0-so-5); 68 spare groups, worst distance 24.0 um (`make b0-spares-check`) | 1,461 added (603 of the ECO, 858 spares), 95 removed, 0 resized, 0 moved, 1,331 nets rerouted (frozen check, b0-1g-so-5); 66 spare groups, worst distance 24.0 um | 0 added, removed, resized or moved; 43 nets rerouted (17 new); memory-side outputs +1.9 ps against B0 (`make b1-path-classes`) | 0 added, removed, resized or moved; 51 nets rerouted (21 new), one spare buffer of them for hold; memory-side outputs +14.4 ps and crossbar inputs' hold +0.5 ps against B0 (`make b1-path-classes-1g`) |
+| target | specification | frozen layout, route-11 (signoff-6) | after the ECO, eco-3 (eco-so-3) | 1 GHz grade, 1g-6 (1g-so-2) | B0 at 800 MHz with spares, b0-9 (b0-so-5) | B0 of the 1 GHz grade with spares, b0-1g-8 (b0-1g-so-5) | B1 at 800 MHz, b1-1 (b1-so-1) | B1 of the 1 GHz grade, b1-1g-2 (b1-1g-so-2) | C0 at 800 MHz, c0-1 (c0-so-2) | C0 of the 1 GHz grade, c0-1g-1 (c0-1g-so-2) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock | 1,250 ps (800 MHz), setup uncertainty 38 ps | setup slack +105.1 ps | setup slack +32.8 ps | 1,000 ps: setup slack +30.3 ps | setup slack +32.8 ps | 1,000 ps: setup slack +26.5 ps | setup slack +32.2 ps | 1,000 ps: setup slack +28.9 ps | setup slack +96.0 ps | 1,000 ps: setup slack +17.3 ps |
+| hold | uncertainty 10 ps, at SS, TT and FF | hold slack +10.0 ps (FF) | hold slack +12.4 ps (FF) | hold slack +9.3 ps (FF) | hold slack +11.4 ps (FF) | hold slack +9.4 ps (FF) | hold slack +11.4 ps (FF) | hold slack +10.7 ps (FF) | hold slack +12.1 ps (FF) | hold slack +11.8 ps (FF) |
+| ring clock | 10 ns, asynchronous to the core | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| scan shift | 10 ns on both clocks | setup slack +798 ps, hold +10.0 ps | setup slack +811 ps, hold +12.4 ps | setup slack +631 ps, hold +9.3 ps | setup slack +811 ps, hold +11.4 ps | setup slack +631 ps, hold +9.4 ps | setup slack +811 ps, hold +11.4 ps; chains 0 and 15 at 776 and 197 flops | setup slack +631 ps, hold +10.7 ps; chains 0 and 15 at 776 and 197 flops | setup slack +844 ps, hold +12.1 ps | setup slack +585 ps, hold +11.8 ps |
+| crossbar ports | 812 ps outside, from the mean clock arrival | met, port skew 14 ps | met, port skew 13 ps | 650 ps in the grade: met, worst input +30.3 ps, port skew 11 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps | met, port skew 13 ps | 650 ps: met, port skew 12 ps | met, port skew 15 ps | 650 ps: met, worst input +17.3 ps, port skew 24 ps |
+| memory-side and ring ports | 500 ps and 5 ns | met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met | met | 400 ps and 5 ns: met |
+| crossings | bounded to 1.25 ns | 15 exceptions, longest bound 1.25 ns | the same 15 exceptions | bounded to 1.0 ns: 15 exceptions, longest bound 1.0 ns | the same 15 exceptions | the same 15 exceptions, longest bound 1.0 ns | the same 15 exceptions, and the carried error clear as a qualified crossing | the same 15 exceptions, longest bound 1.0 ns | the same 15 exceptions, the carried error clear and the wake's second cycle as qualified crossings | the same 15 exceptions, longest bound 1.0 ns |
+| clock tree | skew and clock-pin slew as the sign-off bars | skew 27 ps, slew 34 ps at TT, latency 250 ps at SS | skew 27 ps, slew 35 ps at TT, latency 256 ps at SS; tree unchanged (frozen check) | skew 30 ps, slew 32 ps at TT, latency 251 ps at SS | slew 39 ps at TT, latency 256 ps at SS; tree unchanged but for 80 new sinks on its leaf nets (frozen check); spare flops tied off it | slew 38 ps at TT, latency 252 ps at SS; tree unchanged but for 80 new sinks (frozen check); spare flops tied off it | unchanged but for 3 spare flops on leaf nets (frozen check) | unchanged but for 3 spare flops on leaf nets (frozen check) | a new tree: skew 26 ps, slew 35 ps at TT, latency 246 ps at SS | a new tree: skew 43 ps, slew 33 ps at TT, latency 248 ps at SS |
+| outline | rectangle 1.6:1, 52% starting utilization, die at most 75,500 um2 | core 337.45 x 210.87 um (1.60), die 341.77 x 215.19 um = 73,545 um2, 53.4% routed | unchanged (frozen check) | release 1.0's outline, die at most 73,600 um2: 73,545 um2, 53.4% routed (frozen check, `make checks-1g`) | unchanged (frozen check), 54.4% routed | unchanged (frozen check), 53.7% routed | unchanged, every cell and fill in place (frozen check, base layers) | unchanged, every cell and fill in place (frozen check, base layers) | release 1.0's outline (frozen check): 73,545 um2, 53.8% routed | release 1.0's outline (frozen check): 73,545 um2, 53.7% routed |
+| pins | crossbar north, memory south, ring west | as specified, in the documented order (floorplan check) | unchanged (frozen check) | release 1.0's places, layers and order (frozen check), M9 straps as route-11's (`make checks-1g`) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | unchanged (frozen check, LEF compare) | release 1.0's places, layers and order (frozen check, LEF compare) | release 1.0's places, layers and order (frozen check, LEF compare) |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 2 listed nets; 0 router markers, 0 DRC violations | change on M1 to M4 with V1 to V3; M5 to M9 held but for 1 listed net; 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations | no signal above M7, 0 router markers, 0 DRC violations |
+| SLVT share | at most 25% of cells | 0% (cell check) | 0% | 3.7% (`make checks-1g`) | 0% (`make b0-own-checks`) | 3.7% (`make b0-own-checks-1g`) | 0% (`make b1-own-checks`) | 3.7% (`make b1-own-checks-1g`) | 0% (`make c0-own-checks`) | 8.1% (`make c0-own-checks-1g`) |
+| static IR drop | at most 2% per rail, at SS | 1.61% VDD, 1.66% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS, at the grade's macro power | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS | 1.61% VDD, 1.66% VSS | 1.20% VDD, 1.16% VSS | 1.61% VDD, 1.65% VSS | 1.20% VDD, 1.16% VSS |
+| placed cells | about 50,000 | 51,144 (2,781 hold cells) | 57,909 (2,781 hold cells) | 49,693 (2,004 hold cells) | 59,300, 884 of them spares | 51,059, 858 of them spares | 59,300 (17 spares used) | 51,059 (21 spares used) | 51,976, 910 of them spares | 52,099, 858 of them spares |
+| standard-cell area | not bounded | 7,310 um2 | 7,855 um2 | 7,341 um2 | 8,019 um2 | 7,505 um2 | 8,019 um2 | 7,505 um2 | 7,641 um2 | 7,531 um2 |
+| SRAM macros | 20 | 20 | 20, unmoved | 20, in release 1.0's places | 20, unmoved | 20, unmoved | 20, unmoved | 20, unmoved | 20, in release 1.0's places | 20, in release 1.0's places |
+| hit latency | at most 12 cycles | 9 cycles (bench run test=latency) | same RTL | 9 cycles (bench run test=latency, same RTL) | 9 cycles (B0 bench run test=latency) | 9 cycles (B0 bench run test=latency) | 9 cycles (B1 bench run test=latency) | 9 cycles (B1 bench run test=latency) | 9 cycles (C0 bench run test=latency) | 9 cycles (C0 bench run test=latency) |
+| throughput | 0.9 hits per cycle at 8 entries a bank | 0.999 (bench run test=workload) | same RTL | 0.999 (bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B0 bench run test=workload) | 0.999 (B1 bench run test=workload) | 0.999 (B1 bench run test=workload) | 0.999 (C0 bench run test=workload) | 0.999 (C0 bench run test=workload) |
+| power | not bounded | 143.7 mW at SS, 131.2 mW of it in the macros | 144.1 mW at SS, 131.3 mW of it in the macros | 179.5 mW at SS, 163.3 mW of it in the macros | 144.2 mW at SS | 179.6 mW at SS | 144.2 mW at SS | 179.6 mW at SS | 144.0 mW at SS | 179.7 mW at SS |
+| banned cells of the late kit | none after the ECO | 12,048 instances (the installed kit allows them) | 0 (`make check-eco`) | 0 (`make checks-1g`) | 0 (`make b0-own-checks`) | 0 (`make b0-own-checks-1g`) | 0 (`make b1-own-checks`) | 0 (`make b1-own-checks-1g`) | 0 (`make c0-own-checks`) | 0 (`make c0-own-checks-1g`) |
+| ECO changes | reported |  | 8,610 resized, 3,440 rebuilt in place, 6,765 added, 437 moved, 0 removed, 30,563 nets rerouted (eco-3); the frozen check and `make eco-net-changes` count 32,082 rerouted nets, and the frozen check 19,252 changed cells | none: built on the late kit from synthesis on | 1,483 added (599 of the ECO, 884 spares), 92 removed, 0 resized, 0 moved, 1,200 nets rerouted (frozen check, b0-so-5); 68 spare groups, worst distance 24.0 um (`make b0-spares-check`) | 1,461 added (603 of the ECO, 858 spares), 95 removed, 0 resized, 0 moved, 1,331 nets rerouted (frozen check, b0-1g-so-5); 66 spare groups, worst distance 24.0 um | 0 added, removed, resized or moved; 43 nets rerouted (17 new); memory-side outputs +1.9 ps against B0 (`make b1-path-classes`) | 0 added, removed, resized or moved; 51 nets rerouted (21 new), one spare buffer of them for hold; memory-side outputs +14.4 ps and crossbar inputs' hold +0.5 ps against B0 (`make b1-path-classes-1g`) | none: a new run from synthesis on the late kit, after three ECO trials of B1 (c0-eco-1 to c0-eco-3) that were not kept | none: a new run from synthesis on the late kit |
 
 The block is one flat level, so its flat timing is the timing above; no second analysis across a hierarchy
 is needed.
@@ -108,7 +118,9 @@ rebuild route-11 and eco-3 byte for byte (release-1, route-12 to route-17, eco-4
 The grade's settings apply only where `GRADE_TCL` names them. Revision B0's RTL and bench changes are patches in
 `eco/b0` that make applies to copies under `build/b0/src`, so `rtl/` and `tb/` stay as released and A0's three
 layouts still rebuild byte for byte from the same checkout (release-3, rel-1.3). Revision B1's patches in
-`eco/b1` are applied after B0's to copies under `build/b1/src`.
+`eco/b1` are applied after B0's to copies under `build/b1/src`, and revision C0's in `eco/c0` after both to copies
+under `build/c0/src`; C0's RTL change has its reason, a failing bench and two faults of the interface, in its
+commit message (7f16a8b).
 
 Closed:
 
@@ -194,6 +206,21 @@ Closed:
   ps; own checks with the class budgets, scan shift at the new chain lengths and the LEF equal to A0's, and the B1
   netlists proved against the B1 RTL (`make b1-equivalence`); hand-off views of both B1 layouts; B1's bench,
   mutants, coverage and loop reset check in CI.
+- Revision C0, the round-robin release and the wake held for two cycles ([runs/c0.rst](runs/c0.rst)): specified
+  in the interface (Responses, with the bound of 65 other responses at the port and 63 at the release choice) and
+  the specification (Return buffer, Ordering, replay and locks, Revision C0), reviewed after it was written (C-1
+  to C-6, no design fault); the bench's two new sequences (`response_bound` in the order run, `config_wake` in
+  the locked run) written from the documents, failing on B1's RTL (order run 10 errors, locked run 3) and passing
+  on C0's; both layouts laid out anew on the late kit in release 1.0's outline, pins and straps with 70 and 66
+  spare groups, and signed off at 77eba65 (c0-so-2 and c0-1g-so-2, SIGNOFF PASS, 29 passed each, `--record`):
+  setup +96.0 and +17.3 ps, hold +12.1 and +11.8 ps at FF, IR drop 1.65% and 1.20%, mutants 27 of 30 and 19 of
+  20, 685 of 685 lines and 230 of 230 branches; own checks with the LEF equal to A0's, the spare groups and the
+  copy loops' reset rule; C0's bench, mutants, coverage and early sign-off in CI.
+- The interface, integration notes and reference model corrected in eight places (97a4df1): the error clear's
+  kept drop is the one of the cycle before the clear's edge, ring reads during a core reset return the last copy,
+  a ring reset drops a held counter clear (also in the reference model), the conflict count's definition and
+  restart, the hit latency of every hit, the fill ready's three or four cycles, ignored ring reads, and what a
+  mark above 8 shows.
 - The ECOs' rerouted nets, counted from the DEFs (`make eco-net-changes`, `b0-net-changes`,
   `b0-net-changes-1g`): 32,082 in eco-3, 1,046 in b0-7 and 1,167 in b0-1g-6, the frozen check's figures. The
   ECOs' own lists leave out removed nets and nets whose jogs the router moved without changing their length,
@@ -249,14 +276,24 @@ Open:
   round shows that a metal-only change that adds a clock sink can move every port class by the port reference
   register's early arrival (0.58 ps here); the round repairs the endpoints that fall below the floor, not the
   shift itself.
+- Revision C0: the faults stay in the released revisions A0, B0 and B1, whose layouts are unchanged (the
+  integration notes list them). C0 is not in a release and each C0 level is one run. The bench checks the bound
+  of 63 at the release choice with no response chosen in between; a miss whose fill comes while another source
+  streams (the 65 at the port, C-1) and a ring reset within three cycles of a copy change (C-3) are not in it, and
+  `config_wake`'s sweep is sized for the bench's period of 1,250 ps. The mutant survivors are A0 logic: 8, 16 and
+  31 as before, and 95 (`alloc` stuck at 1 in the link write of `next_slot`), which is equivalent by reading,
+  since a link is used only with `has_next`, which only an admission sets, and no proof was run. The grade's
+  crossbar inputs keep +17.3 ps at 650 ps (c0-1g-so-2), 13 ps less than 1g-6, through the same delay cell as
+  input buffer (276 ps of slew), and its port skew is 24 ps against 12 ps in B1. The ECO trials' scripts were not
+  kept.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, and revisions B0's and B1's benches, mutants and coverage on their patched copies with the copy loops' reset checks. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
+| `make ci` | the test command: reference-model tests, bench, mutants and coverage on the RTL, synthesis and placement held to the constraints, macros and supplies, equivalence of the placed netlist, the early sign-off, the floorplan and scan checks, the late kit's check, the 1 GHz grade's lock, placed-design check and early sign-off, revisions B0's and B1's benches, mutants and coverage on their patched copies with the copy loops' reset checks, and revision C0's bench, mutants, coverage and the early sign-off of both its levels on their synthesized netlists. It first reads the free space under `build/` and stops below 4 GiB (a clean run writes about 1 GiB) |
 | `make layout` | synthesis to the routed database, the final DEF and netlist, and the GDS, under `build/flow/` |
-| `make signoff` | all seven levels of both grades and three revisions: first every layout and A0's hand-off LEF (`make signoff-builds`), then the levels `signoff-800` (the layout's whole sign-off and the project's own checks), `eco-signoff` (the late kit's check, the ECO's sign-off and `make check-eco`), `signoff-1g`, `b0-signoff`, `b0-signoff-1g`, `b1-signoff` and `b1-signoff-1g`, `SIGNOFF_STREAMS` at a time (default 1), each logged in `build/signoff/levels/`, with `SIGNOFF_CORES` threads each and `SIGNOFF_FLAGS` given to every sign-off run (`--release` for a release); the exit status covers them all |
+| `make signoff` | all nine levels of both grades and four revisions: first every layout and A0's hand-off LEF (`make signoff-builds`), then the levels `signoff-800` (the layout's whole sign-off and the project's own checks), `eco-signoff` (the late kit's check, the ECO's sign-off and `make check-eco`), `signoff-1g`, `b0-signoff`, `b0-signoff-1g`, `b1-signoff`, `b1-signoff-1g`, `c0-signoff` and `c0-signoff-1g`, `SIGNOFF_STREAMS` at a time (default 1), each logged in `build/signoff/levels/`, with `SIGNOFF_CORES` threads each and `SIGNOFF_FLAGS` given to every sign-off run (`--release` for a release); the exit status covers them all |
 | `make layout-1g` | the 1 GHz grade from synthesis to GDS on the late kit, under `build/flow_1g/` |
 | `make signoff-1g` | the 1 GHz grade's layout, its whole sign-off on the late kit and `make checks-1g` |
 | `make path-classes` | setup slack by path class at placement and on the final layout (`path-classes-1g` for the grade; `CLASS_SPEF` reads another extraction) |
@@ -290,6 +327,11 @@ Open:
 | `make b1-handoff`, `make b1-handoff-1g` | the hand-off views of each B1 layout in its `handoff` folder |
 | `make b1-cases` | the bad inputs of B1's own checks: a class past its setup allowance, a stale exception list, a touched net that no DEF holds and a patch of a netlist against itself |
 | `make b1-loop-reset`, `make b1-bench-cases` | the copy loops' reset rule over three runs of B1's bench, and its failure on copies of B1's RTL that break it |
+| `make c0-sources`, `make c0-synth`, `make c0-synth-1g`, `make c0-equivalence`, `make c0-equivalence-1g` | revision C0's RTL and bench under `build/c0/src` (B0's and B1's patches, then those of `eco/c0`), its synthesis on the late kit at each grade's period, and the proof of each netlist against the C0 RTL |
+| `make layout-c0`, `make layout-c0-1g` | C0's new layout of each grade: the flow's stages to the routed database under `build/c0_route` and `build/c0_route_1g` (settings `flow/c0_800.tcl` and `flow/grade_1g.tcl`), the spare stage (`flow/spares.tcl`) and the finishing stage under `build/flow_c0` and `build/flow_c0_1g` |
+| `make c0-signoff`, `make c0-signoff-1g` | each C0 level's layout, its whole sign-off and its own checks (`make c0-own-checks`, `c0-own-checks-1g`: banned cells, route-11's outline, pins and macro places, scan shift, floorplan and cell rules with the SLVT share, the LEF against A0's, the spare groups, and at 800 MHz the copy loops' reset rule over C0's bench, `make c0-loop-reset`) |
+| `make handoff-c0`, `make handoff-c0-1g` | the hand-off views of each C0 layout in its `handoff` folder |
+| `make doc/images/fennec_l2s_c0.png` | the README's picture of the 800 MHz C0 layout |
 | `make b0-loop-reset`, `make b0-bench-cases` | the rule that each domain's reset also resets the other domain's half of the copy loops, read inside the slice over three runs of B0's bench, and the same runs on copies of the RTL that break it |
 
 `build/` holds every output and is never committed; it may be a link to a cache folder. CI runs `.ci/run`,

@@ -169,6 +169,11 @@ reading: a link is used only where ``has_next`` is set, which only an admission 
 tail after it, so the extra writes land in links that nothing reads. That was not proved. No survivor lies in
 C0's new logic.
 
+A CI dry run on a clean clone of 3ef2b66 beside the project, with an empty home folder and an empty ``build/``,
+ran ``bash .ci/run`` and passed 11 of 11 steps in 1,158 s, ``revision_c0`` among them (C0's bench 16 of 16,
+coverage 3 of 3, mutants 2 of 2, and both early sign-offs SIGNOFF PARTIAL with every check that they run
+passing).
+
 ``make signoff`` over all nine levels was not run, and no release was made; the other seven levels and their
 layouts are unchanged by C0 (the B0 base at 800 MHz was rebuilt in this work equal to its digest, and both B1
 layouts byte for byte, d7e708b1 and c54c71ed).

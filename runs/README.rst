@@ -129,6 +129,7 @@ c0-so-1     trial    C0 sign-off     +96.0           0       +39.1 / +12.1      
 c0-1g-so-1  trial    C0 sign-off     +17.3           0       +29.0 / +11.8            0    52,099  53.7%
 c0-so-2     77eba65  C0 sign-off     +96.0           0       +39.1 / +12.1            0    51,976  53.8%
 c0-1g-so-2  77eba65  C0 sign-off     +17.3           0       +29.0 / +11.8            0    52,099  53.7%
+signoff-7   d79196b  make signoff    see record
 ==========  =======  ==============  ==============  ======  =============  ========  ===  ======  ===========
 
 Place-1 is the first placement of the full RTL on the designed floorplan (its TNS is the reset path described
@@ -217,7 +218,9 @@ marks detailed routes stopped after their second pass with 174,042 and 129,657 m
 start's. C0-1 and c0-1g-1 are ``make layout-c0`` and ``layout-c0-1g``, new runs of the C0 RTL on the late kit with
 the spare stage, and c0-so-1 and c0-1g-so-1 their first sign-offs, on the working checkout before 77eba65, which
 failed only on the crossing into the new ``config_changed`` flop and the missing record. C0-so-2 and c0-1g-so-2
-are ``make c0-signoff`` and ``c0-signoff-1g`` at 77eba65 with ``--record``. All are recorded in `Revision C0`_.
+are ``make c0-signoff`` and ``c0-signoff-1g`` at 77eba65 with ``--record``. Signoff-7 is ``make signoff`` over all
+nine levels at d79196b, every level passing with the same figures as its recorded run. All are recorded in
+`Revision C0`_.
 
 Records
 -------

@@ -174,6 +174,9 @@ ran ``bash .ci/run`` and passed 11 of 11 steps in 1,158 s, ``revision_c0`` among
 coverage 3 of 3, mutants 2 of 2, and both early sign-offs SIGNOFF PARTIAL with every check that they run
 passing).
 
-``make signoff`` over all nine levels was not run, and no release was made; the other seven levels and their
-layouts are unchanged by C0 (the B0 base at 800 MHz was rebuilt in this work equal to its digest, and both B1
-layouts byte for byte, d7e708b1 and c54c71ed).
+Then ``make signoff SIGNOFF_STREAMS=3 SIGNOFF_CORES=5`` ran over all nine levels in the working checkout at
+d79196b (signoff-7, about two hours), with the layouts of the seven earlier levels rebuilt in this work (the B0
+bases equal to their digests, both B1 layouts byte for byte, d7e708b1 and c54c71ed). It printed "signoff: every
+level passed" and exited 0. Every level gave SIGNOFF PASS with its own checks passing: 29 checks on route-11 and
+30 on each of the other eight, where the record check now compares the recorded figures, 17 of 17 for both C0
+levels. The C0 mutant draws left the same four survivors. No release was made.

@@ -59,8 +59,8 @@ passed on the 800 MHz layout, 30 on each of the others, every recorded figure ma
 ([runs/release.rst](runs/release.rst)). Release 1.2 was commit 4cd7940 (release-3), release 1.1 commit 3582b4f
 (release-2) and release 1.0 commit 5353872 (release-1). The commits after a4470ae add the trace of the grade's B0
 setup loss with the spares (b0-1g-t), the release record, corrections of the interface, integration notes and
-reference model, and revision C0 (below), which is not in a release: its two levels were signed off in the
-working checkout, not from a clean clone, and the release's seven levels were not run again.
+reference model, and revision C0 (below), which is not in a release: its two levels, and then `make signoff`
+over all nine levels (signoff-7, every level passing), were run in the working checkout, not from a clean clone.
 
 ## Targets and results
 
@@ -215,7 +215,8 @@ Closed:
   spare groups, and signed off at 77eba65 (c0-so-2 and c0-1g-so-2, SIGNOFF PASS, 29 passed each, `--record`):
   setup +96.0 and +17.3 ps, hold +12.1 and +11.8 ps at FF, IR drop 1.65% and 1.20%, mutants 27 of 30 and 19 of
   20, 685 of 685 lines and 230 of 230 branches; own checks with the LEF equal to A0's, the spare groups and the
-  copy loops' reset rule; C0's bench, mutants, coverage and early sign-off in CI.
+  copy loops' reset rule; C0's bench, mutants, coverage and early sign-off in CI; `make signoff` over all nine
+  levels at d79196b (signoff-7), every level SIGNOFF PASS with its own checks and the recorded figures matched.
 - The interface, integration notes and reference model corrected in eight places (97a4df1): the error clear's
   kept drop is the one of the cycle before the clear's edge, ring reads during a core reset return the last copy,
   a ring reset drops a held counter clear (also in the reference model), the conflict count's definition and
@@ -277,7 +278,8 @@ Open:
   register's early arrival (0.58 ps here); the round repairs the endpoints that fall below the floor, not the
   shift itself.
 - Revision C0: the faults stay in the released revisions A0, B0 and B1, whose layouts are unchanged (the
-  integration notes list them). C0 is not in a release and each C0 level is one run. The bench checks the bound
+  integration notes list them). C0 is not in a release, and each C0 layout is one run, signed off twice on the
+  same layout. The bench checks the bound
   of 63 at the release choice with no response chosen in between; a miss whose fill comes while another source
   streams (the 65 at the port, C-1) and a ring reset within three cycles of a copy change (C-3) are not in it, and
   `config_wake`'s sweep is sized for the bench's period of 1,250 ps. The mutant survivors are A0 logic: 8, 16 and

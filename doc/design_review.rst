@@ -506,7 +506,8 @@ whose results are listed in Protocol models.
        at the release choice, counted from the cycle in which the slot may
        leave, unless a core reset drops the response.
      - C0 bench run test=order (``response_bound``, the 63 with no response
-       chosen in between); the case of a held fill is not in the bench
+       chosen in between, and ``response_bound_miss``, at most 65 counted
+       from the latest cycle of the miss's completion)
    * - C-2
      - Read literally, a wake clears only waits already stored, so a miss
        whose T2 falls in the first cycle of a new copy, and whose wait is set
@@ -523,8 +524,8 @@ whose results are listed in Protocol models.
      - minor
      - The specification states that the ring reset's default counts as a
        change and that ``config_changed`` is cleared by a core reset alone.
-     - not in the bench: ``config_wake`` sweeps a ring reset alone and a
-       control write alone, never both within three cycles
+     - C0 bench run test=locked (``config_wake_reset_after_write``: the
+       ring reset's default 0 to 6 cycles after the write's copy)
    * - C-4
      - A tail that leaves as its source's next request is admitted has its
        link written after it leaves. If a later request of another source

@@ -1934,8 +1934,8 @@ revision B1 over the ``stray_fill``, ``core_reset`` and ``ring`` runs of its
 bench, since ``stray_fill`` now holds an error clear over each domain's reset.
 
 Revision C0's bench is B1's with ``eco/c0/tb.patch``. The ``order`` run goes
-on with ``response_bound`` and the ``locked`` run with ``config_wake``, each
-also alone. The ring model now resets its copy of control when ``rst_ring_n``
+on with ``response_bound`` and ``response_bound_miss``, and the ``locked`` run
+with ``config_wake`` and ``config_wake_reset_after_write``, each also alone. The ring model now resets its copy of control when ``rst_ring_n``
 falls, since the shortest ring reset can fall between two ring edges.
 
 .. list-table::
@@ -1964,11 +1964,28 @@ falls, since the shortest ring reset can fall between two ring edges.
        to 135 cycles after the edge that samples the write. Every W must be
        answered while the Z fills are held, and each sweep must see W woken
        at one end and allocated at once at the other, with one change between
+   * - ``response_bound_miss``
+     - the response credits spent, 63 hits of source 1, a read miss R of
+       source 2 in slot 63 with its fill held and 160 more hits of source 1,
+       every other one to R's bank, then credits in every cycle and R's fill
+       released after 0 to 62 responses, one trial each. A fill taken in
+       cycle *n* lets R complete by the end of *n* + 10, so at most 65 other
+       responses may be sent after *n* + 10, and over the sweep the largest
+       count must reach 60
+   * - ``config_wake_reset_after_write``
+     - a control write that widens the way mask, or moves it to a way held
+       by a second held miss, with ``rst_ring_n`` falling for the shortest
+       pulse so that its default reaches the copy before or 0 to 6 cycles
+       after the write's copy, and four W swept across both changes. Every W
+       must be answered while the held fills wait, and the sweep must show
+       the default landing 0 to 3 cycles after the write's copy (C-3)
 
 The ports show neither a response's completion nor the cycle of a wake, so
 ``response_bound`` takes source 2's hit as complete once the credits return,
 at least 20 cycles after the hit, and checks the 63 of the release choice with
-no response chosen in between. ``config_wake`` checks its sweeps' coverage
+no response chosen in between. ``response_bound_miss`` counts from the latest
+cycle in which the miss can complete after its fill is taken, which is a
+necessary condition for the 65 at the port, not the bound itself. ``config_wake`` checks its sweeps' coverage
 from the read delays alone, and the sweep's end of 135 cycles after the
 sampling edge covers the 16 ring cycles of the copy at the bench's period of
 1,250 ps.

@@ -43,11 +43,37 @@ twelve runs passed (c0-c0rtl), with these lines from the new sequences::
 The slot-0 form reaches the bound exactly, and the reported form alone leaves source 2 first (0 others). The
 locked run grew from 46,700 to 103,307 core cycles (0.74 s in Verilator), the longest of the twelve.
 
-What the bench leaves out, from its author's notes and the review (C-1 to C-6 in the design review):
+After the review (C-1 and C-3 in the design review), a second author who had not read the RTL added two more
+sequences, ``response_bound_miss`` after ``response_bound`` in the order run and
+``config_wake_reset_after_write`` after ``config_wake`` in the locked run (Fennec-L2S specification, section
+Verification). ``response_bound_miss`` releases a held miss's fill after 0 to 62 responses of a stream and
+counts the other responses sent after cycle *n* + 10, the latest in which a miss whose fill is taken in cycle *n*
+can complete by the specification's pipeline. ``config_wake_reset_after_write`` places the ring reset's default 0
+to 6 cycles after a control write's copy, with the mask widened or moved to a way that a second held miss holds,
+so that only the wakes of both changes release W. On B1's RTL both fail (c0-b1rtl-2)::
+
+    response bound of a miss in bank 0, fill released after 0 responses: 214 other responses sent after cycle n + 10, by which R had completed, expected at most 65
+    a control write of 00000301 alone, W on the port 24 to 27 cycles after that edge: 3 of 4 W answered (unanswered at 24) after 3 memory reads while Z's fills were held, expected 4 and 4
+
+and with the moved mask W was left waiting at every fall from 22 to 30 cycles after the write's sampling edge. On
+C0's RTL all twelve runs passed (c0-c0rtl-2), the order run in 33,194 core cycles and the locked run in 127,563
+(1.33 s in Verilator), with::
+
+    at most 74 other responses after the fill was taken and 64 after cycle n + 10
+    falls 24 to 30: the default arrived 0 to 6 cycles after the write's copy, every W answered in all 62 trials
+
+c0-function-3 ran ``signoff run signoff/fennec_l2s_c0.toml --only design,bench,mutants,coverage -j 14`` on the
+extended bench at the commit that adds it: design 14 of 14, bench 16 of 16 (every run BENCH PASS, 4.4 s of
+simulation), coverage 685 of 685 lines and 230 of 230 branches, mutants 27 of 30 and 19 of 20 with the same four
+survivors. The whole sign-offs c0-so-2 and c0-1g-so-2, and signoff-7, ran the bench before these two sequences.
+
+What the bench leaves out, from its authors' notes and the review (C-1 to C-6 in the design review):
 
 - Completion is not visible at the ports, so source 2's hit is taken as complete when the credits return, 20 or
-  more cycles after it, and the bound is checked as 63 with no response chosen in between. A miss whose fill comes
-  while another source streams, for which the interface's 65 at the port holds (C-1), is not in the bench.
+  more cycles after it, and the bound is checked as 63 with no response chosen in between. For a miss,
+  ``response_bound_miss`` counts from cycle *n* + 10, the latest completion, which is a necessary condition for
+  the 65 at the port: a miss that completed in *n* + 8 could see up to 67 after its completion and still pass. The
+  latest completion itself was not produced from the ports; the worst trial reached 64 after *n* + 10.
 - The bound is checked in these directed trials only, not by a monitor over all traffic.
 - The control-write sweep assumes that the copy lands at the same edge for a fixed ring phase, which holds at the
   bench's exact 8:1 clock ratio; the single change seen in every sweep is the evidence. Its end of 135 cycles
@@ -55,7 +81,14 @@ What the bench leaves out, from its author's notes and the review (C-1 to C-6 in
 - In the control-write form the four W share the slice, so three of them do not meet "the slice otherwise idle".
   The ring reset form uses one W on an idle slice, at one point 0.4 of a cycle into the cycle, with the shortest
   pulse only, and the only mask change tried is from way 0 to ways 0 and 1.
-- A ring reset within three cycles of a copy change (C-3) is not tried.
+- ``config_wake_reset_after_write`` finds its sweep's place from the write alone, and assumes that a ring reset
+  released at a fixed ring phase lands the write's copy at the same edge in every trial; its coverage checks
+  would fail if it did not. The widened mask alone cannot show a lost second wake of the write, which the
+  default's wake would hide; the moved mask can.
+- Verilator 5.046 stored the entries of an array of queues in an automatic task (``int x [2][9][$]``) in the wrong
+  queue, which first failed the new coverage check on C0 while Poppy passed; the sequence uses flat queues.
+  ``config_wake`` keeps an array of queues (``offsets_by_phase``), whose counts came out right.
+- The new sequences were tried as bad inputs on B1's RTL only, not on altered copies of C0's RTL.
 
 ECO trials
 ----------

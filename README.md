@@ -279,10 +279,11 @@ Open:
   shift itself.
 - Revision C0: the faults stay in the released revisions A0, B0 and B1, whose layouts are unchanged (the
   integration notes list them). C0 is not in a release, and each C0 layout is one run, signed off twice on the
-  same layout. The bench checks the bound
-  of 63 at the release choice with no response chosen in between; a miss whose fill comes while another source
-  streams (the 65 at the port, C-1) and a ring reset within three cycles of a copy change (C-3) are not in it, and
-  `config_wake`'s sweep is sized for the bench's period of 1,250 ps. The mutant survivors are A0 logic: 8, 16 and
+  same layout. The two sequences added after the review (`response_bound_miss`, `config_wake_reset_after_write`)
+  ran in the C0 bench's function checks (c0-function-3: bench 16 of 16, coverage 100%, mutants 27 of 30 and 19 of
+  20), not in a whole sign-off. The bench checks the bound of 63 at the release choice with no response chosen in
+  between, and for a miss only a necessary condition of the 65 at the port, counted from the miss's latest
+  completion (C-1), and `config_wake`'s sweep is sized for the bench's period of 1,250 ps. The mutant survivors are A0 logic: 8, 16 and
   31 as before, and 95 (`alloc` stuck at 1 in the link write of `next_slot`), which is equivalent by reading,
   since a link is used only with `has_next`, which only an admission sets, and no proof was run. The grade's
   crossbar inputs keep +17.3 ps at 650 ps (c0-1g-so-2), 13 ps less than 1g-6, through the same delay cell as
